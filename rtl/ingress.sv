@@ -1,0 +1,265 @@
+// ----------------------------------------------------------------------------
+// ingress.sv : ingress port, skid buffer, framing and store write stream
+// ----------------------------------------------------------------------------
+
+module ingress
+  import dispatcher_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                phase,
+  input  logic                init_done,
+
+  // ingress port
+  input  logic                sq_valid,
+  output logic                sq_ready,
+  input  logic [BEAT_W-1:0]   sq_data,
+  input  logic                sq_last,
+
+  // descriptor allocation
+  input  logic                alloc_valid,
+  input  logic [DESC_W-1:0]   alloc_index,
+  output logic                alloc_take,
+
+  // header and descriptor to the classifier
+  output logic                hdr_valid,
+  output logic [TENANT_W-1:0] hdr_tenant,
+  output logic [CLASS_W-1:0]  hdr_class,
+  output logic [ALG_W-1:0]    hdr_alg,
+  output logic [DICT_W-1:0]   hdr_dict,
+  output logic                desc_valid,
+  output logic [DESC_W-1:0]   desc_index,
+  input  logic                desc_ready,
+
+  // store write stream
+  output logic                st_wr_valid,
+  output logic [DESC_W-1:0]   st_wr_index,
+  output logic                st_wr_beat,
+  output logic [BEAT_W-1:0]   st_wr_data,
+
+  // status events
+  output logic                ev_accepted,
+  output logic                ev_framing_error
+);
+
+  localparam int DEPTH = 3;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  // The inputs go straight into flops without reset, because a reset gate
+  // would sit on the port. A beat is taken only when the ready flop was high.
+  logic              port_valid;
+  logic              port_last;
+  logic [BEAT_W-1:0] port_data;
+  logic              ready_q;
+  logic              ready_seen;
+
+  always_ff @(posedge clk) begin
+    port_valid <= sq_valid;
+    port_last <= sq_last;
+    port_data <= sq_data;
+  end
+
+  assign sq_ready = ready_q;
+
+  logic beat_in;
+
+  assign beat_in = port_valid & ready_seen;
+
+  // ==========================================================================
+  // Skid buffer
+  // ==========================================================================
+
+  // Two entries hold the beats in flight behind the registered ready, and a
+  // third holds a beat for one cycle until its bank phase comes round
+  logic [BEAT_W-1:0] queue_data [DEPTH];
+  logic [DEPTH-1:0]  queue_last;
+  logic [1:0]        queue_head;
+  logic [1:0]        queue_tail;
+  logic [1:0]        queue_count;
+  logic              queue_empty;
+
+  assign queue_empty = (queue_count == 2'd0);
+
+  logic              src_valid;
+  logic              src_last;
+  logic [BEAT_W-1:0] src_data;
+
+  assign src_valid = queue_empty ? beat_in : 1'b1;
+  assign src_last = queue_empty ? port_last : queue_last[queue_head];
+  assign src_data = queue_empty ? port_data : queue_data[queue_head];
+
+  // ==========================================================================
+  // Framing and phase alignment
+  // ==========================================================================
+
+  // A beat moves on only in the cycle before its phase: beat 0 is presented
+  // to the store in even cycles and beat 1 in odd cycles
+  logic              expect_beat1;
+  logic              spare_valid;
+  logic [DESC_W-1:0] spare_index;
+  logic [DESC_W-1:0] current_index;
+  logic              phase_ok;
+  logic              drop;
+  logic              move_beat0;
+  logic              move_beat1;
+  logic              move;
+  logic              consume;
+  logic              framing_error;
+
+  assign phase_ok = (phase != src_last);
+  assign drop = src_valid & src_last & ~expect_beat1;
+  assign move_beat0 = src_valid & ~src_last & phase_ok & (expect_beat1 | spare_valid);
+  assign move_beat1 = src_valid & src_last & expect_beat1 & phase_ok & desc_ready;
+  assign move = move_beat0 | move_beat1;
+  assign consume = move | drop;
+  assign framing_error = drop | (move_beat0 & expect_beat1);
+
+  // Queue update
+  logic       push;
+  logic       pop;
+  logic [1:0] count_next;
+
+  assign pop = ~queue_empty & consume;
+  assign push = beat_in & (~queue_empty | ~consume);
+  assign count_next = queue_count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 2'd0;
+    end
+    else begin
+      if (pop) begin
+        queue_head <= (queue_head == 2'(DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
+      end
+      if (push) begin
+        queue_tail <= (queue_tail == 2'(DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
+      end
+      queue_count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && queue_tail == 2'(i)) begin
+        queue_data[i] <= port_data;
+        queue_last[i] <= port_last;
+      end
+    end
+  end
+
+  // Ready
+  // Raised only when the queue can take both the beat that may be in the
+  // port flops and one more, so no beat is lost while ready is still high
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      ready_seen <= 1'b0;
+    end
+    else begin
+      ready_q <= init_done & ({1'b0, count_next} + {2'b0, ready_q} <= 3'(DEPTH - 1));
+      ready_seen <= ready_q;
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor index
+  // ==========================================================================
+
+  // One index is taken ahead, so beat 0 never waits for the allocator. A
+  // beat 0 that replaces a pending one keeps the pending index.
+  assign alloc_take = alloc_valid & ~spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+      expect_beat1 <= 1'b0;
+    end
+    else begin
+      if (alloc_take) begin
+        spare_valid <= 1'b1;
+      end
+      else if (move_beat0 && !expect_beat1) begin
+        spare_valid <= 1'b0;
+      end
+      if (move_beat0) begin
+        expect_beat1 <= 1'b1;
+      end
+      else if (move_beat1) begin
+        expect_beat1 <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_take) begin
+      spare_index <= alloc_index;
+    end
+    if (move_beat0 && !expect_beat1) begin
+      current_index <= spare_index;
+    end
+  end
+
+  // ==========================================================================
+  // Write stream register
+  // ==========================================================================
+
+  logic              out_valid;
+  logic              out_beat;
+  logic [DESC_W-1:0] out_index;
+  logic [BEAT_W-1:0] out_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      ev_accepted <= 1'b0;
+      ev_framing_error <= 1'b0;
+    end
+    else begin
+      out_valid <= move;
+      ev_accepted <= move_beat1;
+      ev_framing_error <= framing_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_beat <= src_last;
+    out_index <= (move_beat0 && !expect_beat1) ? spare_index : current_index;
+    if (move) begin
+      out_data <= src_data;
+    end
+  end
+
+  assign st_wr_valid = out_valid;
+  assign st_wr_index = out_index;
+  assign st_wr_beat = out_beat;
+  assign st_wr_data = out_data;
+
+  // The header leaves as beat 0 moves, one cycle ahead of the store write,
+  // so the budget read completes before the deadline sum
+  assign hdr_valid = move_beat0;
+  assign hdr_tenant = src_data[HDR_TENANT_LSB +: TENANT_W];
+  assign hdr_class = src_data[HDR_CLASS_LSB +: CLASS_W];
+  assign hdr_alg = src_data[HDR_ALG_LSB +: ALG_W];
+  assign hdr_dict = src_data[HDR_DICT_LSB +: DICT_W];
+  assign desc_valid = out_valid & out_beat;
+  assign desc_index = out_index;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && !pop && queue_count == 2'(DEPTH)))
+        else $error("ingress skid buffer overflow");
+      assert (!(out_valid && out_beat != phase))
+        else $error("store write out of phase");
+    end
+  end
+
+endmodule

@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------------
+# Makefile : cell list, synthesis, layout and checks of the dispatcher
+# ----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+DESIGN         := dispatcher
+THREADS        := 8
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM       := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+export TMPDIR  := /tmp
+
+# ----------------------------------------------------------------------------
+# Inputs and folders
+# ----------------------------------------------------------------------------
+
+RTL_FILES      ?= rtl/files.f
+MACROS         := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+MACRO_LIBS     := $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
+TECH_LEF       := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS      := $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+BUILD          := build
+CELLS          := $(BUILD)/cells
+RUN            := $(BUILD)/$(DESIGN)
+SYNTH_DIR      := $(RUN)/synth
+FLOW_DIR       := $(RUN)/flow
+LOGS           := $(RUN)/logs
+NETLIST        := $(SYNTH_DIR)/$(DESIGN).v
+PLACED         := $(FLOW_DIR)/6_placed.def
+PICTURE_FILE   := $(RUN)/reports/layout.png
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+FLOW_ENV        = FLOW_RUN=$(FLOW_DIR) LIB_LIST=$(CELLS)/SS.libs DONT_USE=$(CELLS)/dont_use.txt \
+                  NETLIST=$(NETLIST) REPORTS=$(RUN)/reports
+FLOW_COMMON    := flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc \
+                  $(CELLS)/approved.txt $(CELLS)/dont_use.txt
+STAMP           = python3 flow/stamp.py
+FLOORPLAN_LEFS := $(foreach lef,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef),--lef $(lef))
+
+.PHONY: all cells synth floorplan pdn place picture check-cells check-cells-cases check-floorplan \
+        check-floorplan-cases early test clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------------
+
+cells: $(CELLS)/approved.txt
+
+$(CELLS)/cells.stamp: FORCE
+	@$(STAMP) $@ flow/cell_list.py $(PLATFORM)/lib/NLDM
+
+$(CELLS)/approved.txt: $(CELLS)/cells.stamp
+	python3 flow/cell_list.py --out $(CELLS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.stamp: $(CELLS)/approved.txt FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc constraints/common.sdc \
+	  $(CELLS)/approved.txt $(CELLS)/dont_use.txt @$(RTL_FILES) $(SYNTH_EFFORT)
+
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1
+	@grep -h 'FLOW-040' $(LOGS)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages, one DEF each
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOW_DIR)/1_floorplan.def
+pdn: $(FLOW_DIR)/2_pdn.def
+place: $(PLACED)
+
+# stage(number_name, script, input)
+define stage
+$(FLOW_DIR)/$(1).stamp: $(3) FORCE
+	@$(STAMP) $$@ $(2) $(3) $(FLOW_COMMON)
+
+$(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).stamp
+	@mkdir -p $(FLOW_DIR) $(LOGS) $(RUN)/reports
+	$(FLOW_ENV) $(LAYOUT) $(2) > $(LOGS)/$(1).log 2>&1
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call stage,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/1_floorplan.def))
+$(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.def))
+$(eval $(call stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.def))
+$(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.def))
+$(eval $(call stage,6_placed,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.def))
+
+picture: $(PICTURE_FILE)
+
+$(PICTURE_FILE): $(PLACED) flow/picture.tcl
+	@mkdir -p $(RUN)/reports
+	$(FLOW_ENV) PICTURE_DEF=$(PLACED) PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-cells: $(PLACED) $(CELLS)/approved.txt
+	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
+	  $(foreach macro,$(MACROS),--macro $(macro)) $(PLACED)
+
+check-cells-cases: $(CELLS)/approved.txt
+	@mkdir -p $(LOGS)
+	@for netlist in tests/cases/cells_forbidden.v tests/cases/cells_slvt_share.v; do \
+	  if python3 scripts/check_cells.py --approved $(CELLS)/approved.txt $$netlist > $(LOGS)/$$(basename $$netlist).log; then \
+	    echo "check_cells passed a bad netlist: $$netlist"; exit 1; fi; \
+	  grep -h FAIL $(LOGS)/$$(basename $$netlist).log; \
+	done
+
+check-floorplan: $(PLACED)
+	python3 scripts/check_floorplan.py --def $(PLACED) --start $(FLOW_DIR)/3_scan_swap.def \
+	  --settings flow/settings.tcl $(FLOORPLAN_LEFS)
+
+# The floorplan check must refuse settings that route signals on M8.
+check-floorplan-cases: $(PLACED)
+	@mkdir -p $(LOGS)
+	@if python3 scripts/check_floorplan.py --def $(PLACED) --start $(FLOW_DIR)/3_scan_swap.def \
+	  --settings tests/cases/settings_signals_m8.tcl $(FLOORPLAN_LEFS) > $(LOGS)/settings_signals_m8.log; then \
+	  echo "check_floorplan passed settings with signals on M8"; exit 1; fi
+	@grep -h 'FAIL: flow settings' $(LOGS)/settings_signals_m8.log
+
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
+
+test:
+	python3 -m pytest tests/model -q
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check-cells-cases check-cells check-floorplan-cases check-floorplan
+	$(MAKE) early
+
+clean:
+	rm -rf $(RUN) $(CELLS)
+
+FORCE:

@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# detail_place.tcl : repair, legal placement and placed timing
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_checkpoint $run_dir/5_scan_stitch.def
+
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set reports $::env(REPORTS)
+set block   [ord::get_db_block]
+
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $reports/placed_worst.txt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/placed_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
+
+# Worst path into the registers and macros of each top-level unit
+set units {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+    dict set units $unit 1
+  }
+}
+# scan_en is left out, since it only loads the scan enables in this mode.
+set starts [concat [all_registers -clock_pins] \
+  [get_ports {sq_* crd_* ring_* rst_n ring_rst_n scan_in*}]]
+set unit_report $reports/placed_units.txt
+close [open $unit_report w]
+foreach unit [lsort [dict keys $units]] {
+  set ends [get_cells -quiet $unit.*]
+  if {[llength $ends]} {
+    report_checks -path_delay max -from $starts -to $ends -format full -digits 1 >> $unit_report
+  }
+}
+
+# Area, utilization and threshold mix
+set cell_area  0.0
+set macro_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "placed: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f %%" \
+  $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+save_checkpoint $run_dir/6_placed.def

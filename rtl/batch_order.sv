@@ -19,6 +19,8 @@ module batch_order
   output logic [CLASSES-1:0]                  close_ok,
 
   output logic [CLASSES-1:0]                  front_valid,
+  output logic [CLASSES-1:0]                  front_busy,
+  output logic [CLASSES-1:0][REC_W-1:0]       front_index,
   output logic [CLASSES-1:0][TIME_W-1:0]      front_deadline,
   output logic [CLASSES-1:0][DESC_W-1:0]      front_head,
   output logic [CLASSES-1:0][COUNT_W-1:0]     front_count,
@@ -26,7 +28,8 @@ module batch_order
   output logic [CLASSES-1:0][DICT_W-1:0]      front_dict,
 
   input  logic                                pop_valid,
-  input  logic [CLASS_W-1:0]                  pop_class
+  input  logic [CLASS_W-1:0]                  pop_class,
+  input  logic [REC_W-1:0]                    pop_index
 );
 
   localparam int RECORD_W = REC_DICT_LSB + DICT_W;
@@ -188,7 +191,6 @@ module batch_order
   // Classes
   // ==========================================================================
 
-  logic [REC_W-1:0]     front_index  [CLASSES];
   logic [RECORD_W-1:0]  front_record [CLASSES];
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
@@ -210,6 +212,7 @@ module batch_order
       .close_index          (close_index),
       .close_record         (close_record),
       .pop                  (pop_valid && pop_class == CLASS_W'(c)),
+      .pop_index            (pop_index),
       .heap_count           (heap_count),
       .heap_valid           (heap_valid),
       .heap_insert          (heap_insert),
@@ -226,6 +229,7 @@ module batch_order
       .fill_index           (fill_index),
       .fill_record          (record_rdata[RECORD_W-1:0]),
       .front_valid          (front_valid[c]),
+      .front_busy           (front_busy[c]),
       .front_deadline       (front_deadline[c]),
       .front_index          (front_index[c]),
       .front_record         (front_record[c])
@@ -252,7 +256,7 @@ module batch_order
 
   // Issue pop frees the record index
   assign release_record = pop_valid;
-  assign release_index  = front_index[pop_class];
+  assign release_index  = pop_index;
 
   // Checks
   released_index_was_taken : assert property (@(posedge clk) disable iff (rst)

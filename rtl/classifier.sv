@@ -17,10 +17,8 @@ module classifier
   input  logic [DICT_W-1:0]                hdr_dict,
   input  logic                             desc_valid,
   input  logic [DESC_W-1:0]                desc_index,
+  input  logic [TIME_W-1:0]                desc_time,
   output logic                             desc_ready,
-
-  // time base
-  input  logic [CLASSES-1:0][TIME_W-1:0]   class_time,
 
   // initialization sweep
   input  logic                             sweep_active,
@@ -121,31 +119,23 @@ module classifier
   // Deadline
   // ==========================================================================
 
-  // Bits 31:22 of a budget word are never used, so they read as zero
-  logic [KEY_W-1:0]   key_q;
-  logic [CLASSES-1:0] class_sel;
-  logic [TIME_W-1:0]  class_now;
-  logic [TIME_W-1:0]  deadline_q;
+  // The budget is registered from the macro and added to the stamp time
+  // from ingress when beat 1 arrives, so the adder starts from flops. Bits
+  // 31:22 of a budget word are never used, so they read as zero.
+  logic [KEY_W-1:0]    key_q;
+  logic [BUDGET_W-1:0] budget_q;
+  logic [TIME_W-1:0]   deadline;
 
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
       key_q <= {hdr_class, hdr_alg, hdr_dict};
-      class_sel <= CLASSES'(1) << hdr_class;
     end
-  end
-
-  always_comb begin
-    class_now = '0;
-    for (int c = 0; c < CLASSES; c++) begin
-      class_now = class_now | (class_time[c] & {TIME_W{class_sel[c]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (header_read) begin
-      deadline_q <= class_now + {{(TIME_W - BUDGET_W){1'b0}}, table_rdata[BUDGET_W-1:0]};
+      budget_q <= table_rdata[BUDGET_W-1:0];
     end
   end
+
+  assign deadline = desc_time + {{(TIME_W - BUDGET_W){1'b0}}, budget_q};
 
   // ==========================================================================
   // Arrival queue
@@ -187,7 +177,7 @@ module classifier
     for (int i = 0; i < 2; i++) begin
       if (desc_valid && write_ptr == 1'(i)) begin
         entry_key[i] <= key_q;
-        entry_deadline[i] <= deadline_q;
+        entry_deadline[i] <= deadline;
         entry_desc[i] <= desc_index;
       end
     end

@@ -5,7 +5,7 @@
 module dispatcher
   import dispatcher_pkg::*;
 #(
-  parameter int OPEN_SLOTS = 64
+  parameter int OPEN_SLOTS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -96,7 +96,9 @@ module dispatcher
   logic [DICT_W-1:0]                   hdr_dict;
   logic                                desc_valid;
   logic [DESC_W-1:0]                   desc_index;
+  logic [TIME_W-1:0]                   desc_time;
   logic                                desc_ready;
+  logic                                index_wait;
   logic                                st_wr_valid;
   logic [DESC_W-1:0]                   st_wr_index;
   logic                                st_wr_beat;
@@ -113,6 +115,8 @@ module dispatcher
   logic [TIME_W-1:0]                   now;
   logic                                tick;
   logic [CLASSES-1:0][TIME_W-1:0]      class_time;
+  logic                                now_load;
+  logic [TIME_W-1:0]                   now_load_time;
 
   // Append and close
   logic                                app_valid;
@@ -136,6 +140,8 @@ module dispatcher
 
   // Order to issue
   logic [CLASSES-1:0]                  front_valid;
+  logic [CLASSES-1:0]                  front_busy;
+  logic [CLASSES-1:0][REC_W-1:0]       front_index;
   logic [CLASSES-1:0][TIME_W-1:0]      front_deadline;
   logic [CLASSES-1:0][DESC_W-1:0]      front_head;
   logic [CLASSES-1:0][COUNT_W-1:0]     front_count;
@@ -143,6 +149,7 @@ module dispatcher
   logic [CLASSES-1:0][DICT_W-1:0]      front_dict;
   logic                                pop_valid;
   logic [CLASS_W-1:0]                  pop_class;
+  logic [REC_W-1:0]                    pop_index;
 
   // Walk, frees and store reads
   logic                                walk_valid;
@@ -155,7 +162,6 @@ module dispatcher
   logic [TIME_W-1:0]                   walk_d_deadline;
   logic                                free_valid;
   logic [DESC_W-1:0]                   free_d;
-  logic [5:0]                          free_space;
   logic                                st_rd_valid;
   logic [DESC_W-1:0]                   st_rd_index;
   logic                                st_rd_beat;
@@ -193,6 +199,7 @@ module dispatcher
     .rst              (rst),
     .phase            (phase),
     .init_done        (init_done),
+    .class_time       (class_time),
     .sq_valid         (sq_valid),
     .sq_ready         (sq_ready),
     .sq_data          (sq_data),
@@ -207,7 +214,9 @@ module dispatcher
     .hdr_dict         (hdr_dict),
     .desc_valid       (desc_valid),
     .desc_index       (desc_index),
+    .desc_time        (desc_time),
     .desc_ready       (desc_ready),
+    .index_wait       (index_wait),
     .st_wr_valid      (st_wr_valid),
     .st_wr_index      (st_wr_index),
     .st_wr_beat       (st_wr_beat),
@@ -227,8 +236,8 @@ module dispatcher
     .hdr_dict      (hdr_dict),
     .desc_valid    (desc_valid),
     .desc_index    (desc_index),
+    .desc_time     (desc_time),
     .desc_ready    (desc_ready),
-    .class_time    (class_time),
     .sweep_active  (sweep_active),
     .sweep_addr    (sweep_addr),
     .bud_req_valid (bud_req_valid),
@@ -250,6 +259,8 @@ module dispatcher
     .rst            (rst),
     .front_valid    (front_valid),
     .front_deadline (front_deadline),
+    .load_valid     (now_load),
+    .load_time      (now_load_time),
     .now            (now),
     .tick           (tick),
     .class_time     (class_time)
@@ -309,13 +320,16 @@ module dispatcher
     .cls_dict       (cls_dict),
     .close_ok       (close_ok),
     .front_valid    (front_valid),
+    .front_busy     (front_busy),
+    .front_index    (front_index),
     .front_deadline (front_deadline),
     .front_head     (front_head),
     .front_count    (front_count),
     .front_alg      (front_alg),
     .front_dict     (front_dict),
     .pop_valid      (pop_valid),
-    .pop_class      (pop_class)
+    .pop_class      (pop_class),
+    .pop_index      (pop_index)
   );
 
   // ==========================================================================
@@ -348,8 +362,7 @@ module dispatcher
     .walk_dl_valid     (walk_dl_valid),
     .walk_d_deadline   (walk_d_deadline),
     .free_valid        (free_valid),
-    .free_d            (free_d),
-    .free_space        (free_space)
+    .free_d            (free_d)
   );
 
   descriptor_store u_descriptor_store (
@@ -371,15 +384,14 @@ module dispatcher
     .phase           (phase),
     .init_done       (init_done),
     .front_valid     (front_valid),
-    .front_deadline  (front_deadline),
+    .front_busy      (front_busy),
+    .front_index     (front_index),
     .front_head      (front_head),
     .front_count     (front_count),
     .front_alg       (front_alg),
     .pop_valid       (pop_valid),
     .pop_class       (pop_class),
-    .close_taken     (cls_valid & cls_ready),
-    .close_class     (cls_class),
-    .close_deadline  (cls_deadline),
+    .pop_index       (pop_index),
     .cap_mask        (cap_mask),
     .default_engine  (default_engine),
     .credit_limit    (credit_limit),
@@ -392,7 +404,6 @@ module dispatcher
     .walk_d_deadline (walk_d_deadline),
     .free_valid      (free_valid),
     .free_d          (free_d),
-    .free_space      (free_space),
     .st_rd_valid     (st_rd_valid),
     .st_rd_index     (st_rd_index),
     .st_rd_beat      (st_rd_beat),
@@ -445,7 +456,9 @@ module dispatcher
     .ev_closed_evicted  (ev_closed_evicted),
     .ev_framing_error   (ev_framing_error),
     .ev_no_engine       (ev_no_engine),
-    .now                (now)
+    .now                (now),
+    .now_load           (now_load),
+    .now_load_time      (now_load_time)
   );
 
   // ==========================================================================
@@ -455,9 +468,13 @@ module dispatcher
   // Cycle 0 is the cycle in which beat 1 sits in the port flops, one cycle
   // after its transfer at the pins. Descriptors keep their order up to the
   // table, so a small queue of transfer times pairs each pin transfer with
-  // its acceptance by the table. The join completes one cycle after that
-  // acceptance and must do so by cycle 5, unless the table or the
-  // classifier held the stream back meanwhile.
+  // its acceptance by the table, and the join completes one cycle after
+  // that. The bound applies to a descriptor that met no back-pressure from
+  // its transfer to its acceptance: the table took every arrival offered,
+  // the classifier kept desc_ready high, and no beat 0 at the head of the
+  // skid buffer waited for a descriptor index. The transfer cycle counts
+  // because a stall that ends there can leave the skid buffer's head one
+  // bank phase late.
   logic       join_expect_beat1;
   logic [7:0] join_clock;
   logic [7:0] join_stamp [8];
@@ -471,7 +488,7 @@ module dispatcher
 
   assign join_push  = sq_valid & sq_ready & sq_last & join_expect_beat1;
   assign join_pop   = arr_valid & arr_ready & (join_count != 4'd0);
-  assign join_stall = ~arr_ready | ~desc_ready;
+  assign join_stall = ~desc_ready | (arr_valid & ~arr_ready) | index_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -494,7 +511,7 @@ module dispatcher
       join_count <= join_count + 4'(join_push) - 4'(join_pop);
       for (int i = 0; i < 8; i++) begin
         if (join_push && join_tail == 3'(i))
-          join_held[i] <= 1'b0;
+          join_held[i] <= join_stall;
         else if (join_stall)
           join_held[i] <= 1'b1;
       end

@@ -15,6 +15,7 @@ module head_buffer
   input  logic [REC_DICT_LSB+DICT_W-1:0]    close_record,
 
   input  logic                              pop,
+  input  logic [REC_W-1:0]                  pop_index,
 
   input  logic [7:0]                        heap_count,
   output logic                              heap_valid,
@@ -34,6 +35,7 @@ module head_buffer
   input  logic [REC_DICT_LSB+DICT_W-1:0]    fill_record,
 
   output logic                              front_valid,
+  output logic                              front_busy,
   output logic [TIME_W-1:0]                 front_deadline,
   output logic [REC_W-1:0]                  front_index,
   output logic [REC_DICT_LSB+DICT_W-1:0]    front_record
@@ -68,6 +70,9 @@ module head_buffer
   logic [DEPTH-1:0]     filled_waiting;
   logic [DEPTH-1:0]     filled_asked;
   logic [RECORD_W-1:0]  filled_record [DEPTH];
+
+  logic                 pop_first;
+  logic                 pop_second;
 
   logic [DEPTH-1:0]     shifted_valid;
   logic [DEPTH-1:0]     shifted_waiting;
@@ -126,9 +131,14 @@ module head_buffer
   end
 
   // Issue pop
+  // The pop names the record its decision saw. A close placed ahead of that
+  // entry between decision and pop has moved it to slot 1, so slot 0 stays.
+  assign pop_first  = pop & valid[0] & (index[0] == pop_index);
+  assign pop_second = pop & ~pop_first;
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (pop && i < DEPTH - 1) begin
+      if ((i == 0) ? pop_first : (pop && i < DEPTH - 1)) begin
         shifted_valid[i]    = valid[i+1];
         shifted_waiting[i]  = filled_waiting[i+1];
         shifted_asked[i]    = filled_asked[i+1];
@@ -136,7 +146,7 @@ module head_buffer
         shifted_index[i]    = index[i+1];
         shifted_record[i]   = filled_record[i+1];
       end else begin
-        shifted_valid[i]    = valid[i] & ~pop;
+        shifted_valid[i]    = valid[i] & ~((i == 0) ? pop_first : pop);
         shifted_waiting[i]  = filled_waiting[i];
         shifted_asked[i]    = filled_asked[i];
         shifted_deadline[i] = deadline[i];
@@ -267,9 +277,12 @@ module head_buffer
   assign front_index    = index[0];
   assign front_record   = record[0];
 
+  // Class holds a batch whose front is not known yet
+  assign front_busy = ~front_valid & (valid[0] | pending_valid | (heap_count != '0));
+
   // Checks
-  pop_needs_front : assert property (@(posedge clk) disable iff (rst)
-    pop |-> front_valid);
+  pop_names_front : assert property (@(posedge clk) disable iff (rst)
+    pop |-> (front_valid & pop_first) | (valid[1] & ~waiting[1] & pop_second & (index[1] == pop_index)));
   close_not_in_heap_phase : assert property (@(posedge clk) disable iff (rst)
     close_valid |-> ~heap_phase & ~pending_valid);
 

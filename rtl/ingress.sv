@@ -9,6 +9,7 @@ module ingress
   input  logic                rst,
   input  logic                phase,
   input  logic                init_done,
+  input  logic [CLASSES-1:0][TIME_W-1:0] class_time,
 
   // ingress port
   input  logic                sq_valid,
@@ -29,7 +30,9 @@ module ingress
   output logic [DICT_W-1:0]   hdr_dict,
   output logic                desc_valid,
   output logic [DESC_W-1:0]   desc_index,
+  output logic [TIME_W-1:0]   desc_time,
   input  logic                desc_ready,
+  output logic                index_wait,
 
   // store write stream
   output logic                st_wr_valid,
@@ -69,27 +72,68 @@ module ingress
   assign beat_in = port_valid & ready_seen;
 
   // ==========================================================================
+  // Framing and stamp time at the port
+  // ==========================================================================
+
+  // Framing is settled here, in pin order, so only whole descriptors enter
+  // the skid buffer. A stray beat 1 is dropped at once, and a beat 0 that
+  // replaces one still queued overwrites it in place. Neither then costs a
+  // bank phase further on, which keeps the join bound in every alignment.
+  logic               port_expect;
+  logic [CLASS_W-1:0] port_class;
+  logic [TIME_W-1:0]  port_time;
+  logic               stray;
+  logic               replace;
+  logic               enter;
+
+  assign stray = beat_in & port_last & ~port_expect;
+  assign replace = beat_in & ~port_last & port_expect;
+  assign enter = beat_in & ~stray;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_expect <= 1'b0;
+      port_class <= '0;
+    end
+    else if (beat_in) begin
+      port_expect <= ~port_last;
+      if (!port_last) begin
+        port_class <= port_data[HDR_CLASS_LSB +: CLASS_W];
+      end
+    end
+  end
+
+  // The deadline counts from the class time of the cycle in which beat 1
+  // sits in the port flops, however long the descriptor waits after it
+  assign port_time = class_time[port_class];
+
+  // ==========================================================================
   // Skid buffer
   // ==========================================================================
 
   // Two entries hold the beats in flight behind the registered ready, and a
   // third holds a beat for one cycle until its bank phase comes round
   logic [BEAT_W-1:0] queue_data [DEPTH];
+  logic [TIME_W-1:0] queue_time [DEPTH];
   logic [DEPTH-1:0]  queue_last;
   logic [1:0]        queue_head;
   logic [1:0]        queue_tail;
+  logic [1:0]        queue_newest;
   logic [1:0]        queue_count;
   logic              queue_empty;
 
   assign queue_empty = (queue_count == 2'd0);
+  assign queue_newest = (queue_tail == 2'd0) ? 2'(DEPTH - 1) : queue_tail - 2'd1;
 
   logic              src_valid;
   logic              src_last;
   logic [BEAT_W-1:0] src_data;
+  logic [TIME_W-1:0] src_time;
 
-  assign src_valid = queue_empty ? beat_in : 1'b1;
+  assign src_valid = queue_empty ? enter : 1'b1;
   assign src_last = queue_empty ? port_last : queue_last[queue_head];
   assign src_data = queue_empty ? port_data : queue_data[queue_head];
+  assign src_time = queue_empty ? port_time : queue_time[queue_head];
 
   // ==========================================================================
   // Framing and phase alignment
@@ -102,28 +146,29 @@ module ingress
   logic [DESC_W-1:0] spare_index;
   logic [DESC_W-1:0] current_index;
   logic              phase_ok;
-  logic              drop;
   logic              move_beat0;
   logic              move_beat1;
   logic              move;
-  logic              consume;
-  logic              framing_error;
 
   assign phase_ok = (phase != src_last);
-  assign drop = src_valid & src_last & ~expect_beat1;
   assign move_beat0 = src_valid & ~src_last & phase_ok & (expect_beat1 | spare_valid);
-  assign move_beat1 = src_valid & src_last & expect_beat1 & phase_ok & desc_ready;
+  assign move_beat1 = src_valid & src_last & phase_ok & desc_ready;
   assign move = move_beat0 | move_beat1;
-  assign consume = move | drop;
-  assign framing_error = drop | (move_beat0 & expect_beat1);
+
+  // Index wait, for the join latency check
+  assign index_wait = src_valid & ~src_last & phase_ok & ~expect_beat1 & ~spare_valid;
 
   // Queue update
+  // A replacing beat 0 overwrites the newest entry unless that entry leaves
+  // in this cycle, when it is pushed and replaces it further on.
   logic       push;
   logic       pop;
+  logic       overwrite;
   logic [1:0] count_next;
 
-  assign pop = ~queue_empty & consume;
-  assign push = beat_in & (~queue_empty | ~consume);
+  assign pop = ~queue_empty & move;
+  assign overwrite = replace & ~queue_empty & ~(pop & (queue_count == 2'd1));
+  assign push = enter & ~overwrite & (~queue_empty | ~move);
   assign count_next = queue_count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
@@ -145,9 +190,10 @@ module ingress
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && queue_tail == 2'(i)) begin
+      if ((push && queue_tail == 2'(i)) || (overwrite && queue_newest == 2'(i))) begin
         queue_data[i] <= port_data;
         queue_last[i] <= port_last;
+        queue_time[i] <= port_time;
       end
     end
   end
@@ -212,6 +258,7 @@ module ingress
   logic              out_beat;
   logic [DESC_W-1:0] out_index;
   logic [BEAT_W-1:0] out_data;
+  logic [TIME_W-1:0] out_time;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,7 +269,7 @@ module ingress
     else begin
       out_valid <= move;
       ev_accepted <= move_beat1;
-      ev_framing_error <= framing_error;
+      ev_framing_error <= stray | replace;
     end
   end
 
@@ -231,6 +278,9 @@ module ingress
     out_index <= (move_beat0 && !expect_beat1) ? spare_index : current_index;
     if (move) begin
       out_data <= src_data;
+    end
+    if (move_beat1) begin
+      out_time <= src_time;
     end
   end
 
@@ -248,6 +298,7 @@ module ingress
   assign hdr_dict = src_data[HDR_DICT_LSB +: DICT_W];
   assign desc_valid = out_valid & out_beat;
   assign desc_index = out_index;
+  assign desc_time = out_time;
 
   // ==========================================================================
   // Assertions
@@ -259,6 +310,10 @@ module ingress
         else $error("ingress skid buffer overflow");
       assert (!(out_valid && out_beat != phase))
         else $error("store write out of phase");
+      assert (!(move_beat1 && !expect_beat1))
+        else $error("ingress beat 1 without a pending beat 0");
+      assert (!(overwrite && queue_last[queue_newest]))
+        else $error("ingress replaced a queued beat 1");
     end
   end
 

@@ -14,17 +14,14 @@ module issue_unit
 
   // Class fronts and pop
   input  logic [CLASSES-1:0]                  front_valid,
-  input  logic [CLASSES-1:0][TIME_W-1:0]      front_deadline,
+  input  logic [CLASSES-1:0]                  front_busy,
+  input  logic [CLASSES-1:0][REC_W-1:0]       front_index,
   input  logic [CLASSES-1:0][DESC_W-1:0]      front_head,
   input  logic [CLASSES-1:0][COUNT_W-1:0]     front_count,
   input  logic [CLASSES-1:0][ALG_W-1:0]       front_alg,
   output logic                                pop_valid,
   output logic [CLASS_W-1:0]                  pop_class,
-
-  // Closes entering the order
-  input  logic                                close_taken,
-  input  logic [CLASS_W-1:0]                  close_class,
-  input  logic [TIME_W-1:0]                   close_deadline,
+  output logic [REC_W-1:0]                    pop_index,
 
   // Configuration
   input  logic [ALGORITHMS-1:0][ENGINES-1:0]  cap_mask,
@@ -43,7 +40,6 @@ module issue_unit
   // Frees
   output logic                                free_valid,
   output logic [DESC_W-1:0]                   free_d,
-  input  logic [5:0]                          free_space,
 
   // Store reads
   output logic                                st_rd_valid,
@@ -129,54 +125,6 @@ module issue_unit
   end
 
   // ==========================================================================
-  // Free queue reservation
-  // ==========================================================================
-
-  logic [5:0]           free_pending;
-  logic [5:0]           free_reserved;
-  logic [MAX_BATCH-1:0] free_room;
-
-  assign free_reserved = free_pending + (walk_valid ? 6'(walk_count) : 6'd0);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      free_pending <= '0;
-    else
-      free_pending <= free_reserved - 6'(free_valid);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_room <= '0;
-    end else begin
-      for (int k = 0; k < MAX_BATCH; k++)
-        free_room[k] <= {1'b0, free_space} >= {1'b0, free_reserved} + 7'(k + 1);
-    end
-  end
-
-  // ==========================================================================
-  // Fronts about to move
-  // ==========================================================================
-
-  // A close taken in cycle t-1 is placed in its class's head buffer at the
-  // end of cycle t. If its deadline is earlier than the front's, the front
-  // moves down one place while a decision in t names the old front and its
-  // pop in t+1 would remove the new one. That class sits out cycle t.
-  logic [TIME_W-1:0]  close_gap;
-  logic [CLASSES-1:0] front_moving;
-
-  assign close_gap = close_deadline - front_deadline[close_class];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      front_moving <= '0;
-    end else begin
-      for (int c = 0; c < CLASSES; c++)
-        front_moving[c] <= close_taken & (close_class == CLASS_W'(c)) & close_gap[TIME_W-1];
-    end
-  end
-
-  // ==========================================================================
   // Decision
   // ==========================================================================
 
@@ -186,6 +134,7 @@ module issue_unit
   logic [CLASSES-1:0][ENGINES-1:0]   eligible;
   logic [CLASSES-1:0]                no_engine;
   logic [CLASSES-1:0]                go;
+  logic [CLASSES-1:0]                stop;
   logic [CLASSES-1:0][2:0]           size_index;
   logic [ENGINE_W-1:0]               last_engine;
   logic [ENGINES-1:0]                after_last;
@@ -209,7 +158,10 @@ module issue_unit
       assign eligible[c][e] = capable[c][e] & room[e][size_index[c]];
     end
 
-    assign go[c] = front_valid[c] & ~front_moving[c] & (|eligible[c]) & free_room[size_index[c]];
+    // A class whose front is not known yet makes the decision wait rather
+    // than pass to a lower class
+    assign go[c]   = front_valid[c] & (|eligible[c]);
+    assign stop[c] = go[c] | front_busy[c];
 
     // Round robin from the engine after the previous decision's
     assign masked = eligible[c] & after_last;
@@ -232,11 +184,11 @@ module issue_unit
   always_comb begin
     pick_class = '0;
     for (int c = CLASSES - 1; c >= 0; c--)
-      if (go[c])
+      if (stop[c])
         pick_class = CLASS_W'(c);
   end
 
-  assign decide      = can_decide & (|go);
+  assign decide      = can_decide & go[pick_class];
   assign pick_engine = class_engine[pick_class];
   assign pick_count  = front_count[pick_class];
 
@@ -264,6 +216,7 @@ module issue_unit
   always_ff @(posedge clk) begin
     if (decide) begin
       pop_class    <= pick_class;
+      pop_index    <= front_index[pick_class];
       walk_head    <= front_head[pick_class];
       walk_count   <= pick_count;
       batch_engine <= pick_engine;

@@ -5,7 +5,8 @@
 module link_manager
   import dispatcher_pkg::*;
 #(
-  parameter int FREE_DEPTH   = 16,
+  parameter int FREE_DEPTH   = 4,
+  parameter int FREE_KEEP    = 2,
   parameter int APPEND_DEPTH = 4
 ) (
   input  logic                 clk,
@@ -45,8 +46,7 @@ module link_manager
 
   // Frees from the issue unit
   input  logic                 free_valid,
-  input  logic [DESC_W-1:0]    free_d,
-  output logic [5:0]           free_space
+  input  logic [DESC_W-1:0]    free_d
 );
 
   localparam int BANKS   = 4;
@@ -58,6 +58,8 @@ module link_manager
   initial begin
     assert (FREE_DEPTH >= 2 && FREE_DEPTH <= 32 && (1 << FQ_W) == FREE_DEPTH)
       else $error("link_manager: FREE_DEPTH must be a power of two up to 32");
+    assert (FREE_KEEP >= 1 && FREE_KEEP + 2 <= FREE_DEPTH)
+      else $error("link_manager: FREE_KEEP must leave two entries of the free queue");
     assert (APPEND_DEPTH >= 2 && (1 << AQ_W) == APPEND_DEPTH)
       else $error("link_manager: APPEND_DEPTH must be a power of two");
   end
@@ -118,6 +120,7 @@ module link_manager
   logic [DESC_W-1:0] cb_desc;
   logic [LINK_W-1:0] cb_entry;
   logic              cb_done;
+  logic              cb_walked;
   logic              close_take;
 
   assign cls_link_ready = ~cb_valid & ~aq_valid & ~sweep_active;
@@ -128,7 +131,7 @@ module link_manager
       cb_valid <= 1'b0;
     else if (close_take)
       cb_valid <= 1'b1;
-    else if (cb_done)
+    else if (cb_done || cb_walked)
       cb_valid <= 1'b0;
   end
 
@@ -143,48 +146,47 @@ module link_manager
   // Free queue
   // ==========================================================================
 
+  // Freed indices go straight back to the allocator. Only a queue above
+  // FREE_KEEP entries writes its top to the free list. That write yields
+  // only to the walk, so it is granted within two cycles and the queue
+  // holds at most FREE_KEEP + 2 entries.
   logic [FREE_DEPTH-1:0][DESC_W-1:0] fq_desc;
   logic [FREE_DEPTH-1:0]             fq_full;
   logic [FQ_W:0]                     fq_count;
-  logic [FQ_W:0]                     fq_count_next;
+  logic [FQ_W:0]                     fq_left;
   logic                              fq_valid;
+  logic                              fq_over;
   logic [DESC_W-1:0]                 fq_top;
   logic                              fq_pop;
+  logic                              fq_recycle;
+  logic [1:0]                        fq_pops;
 
-  assign fq_valid      = fq_full[0];
-  assign fq_top        = fq_desc[0];
-  assign fq_count_next = fq_count + (FQ_W+1)'(free_valid) - (FQ_W+1)'(fq_pop);
+  assign fq_valid = fq_full[0];
+  assign fq_over  = fq_count > (FQ_W+1)'(FREE_KEEP);
+  assign fq_top   = fq_desc[0];
+  assign fq_pops  = 2'(fq_pop) + 2'(fq_recycle);
+  assign fq_left  = fq_count - (FQ_W+1)'(fq_pops);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fq_full  <= '0;
       fq_count <= '0;
     end else begin
-      for (int i = 0; i < FREE_DEPTH; i++) begin
-        logic below;
-        logic here;
-        below = (i + 1 < FREE_DEPTH) ? fq_full[(i + 1) % FREE_DEPTH] : 1'b0;
-        here  = fq_pop ? below : fq_full[i];
-        fq_full[i] <= here | (free_valid & (fq_count - (FQ_W+1)'(fq_pop) == (FQ_W+1)'(i)));
-      end
-      fq_count <= fq_count_next;
+      for (int i = 0; i < FREE_DEPTH; i++)
+        fq_full[i] <= ((FQ_W+1)'(i) < fq_left) | (free_valid & (fq_left == (FQ_W+1)'(i)));
+      fq_count <= fq_left + (FQ_W+1)'(free_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FREE_DEPTH; i++) begin
-      if (free_valid && fq_count - (FQ_W+1)'(fq_pop) == (FQ_W+1)'(i))
+      if (free_valid && fq_left == (FQ_W+1)'(i))
         fq_desc[i] <= free_d;
-      else if (fq_pop && i + 1 < FREE_DEPTH)
+      else if (fq_pops == 2'd1 && i + 1 < FREE_DEPTH)
         fq_desc[i] <= fq_desc[(i + 1) % FREE_DEPTH];
+      else if (fq_pops == 2'd2 && i + 2 < FREE_DEPTH)
+        fq_desc[i] <= fq_desc[(i + 2) % FREE_DEPTH];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      free_space <= 6'(FREE_DEPTH);
-    else
-      free_space <= 6'(FREE_DEPTH) - 6'(fq_count_next);
   end
 
   // ==========================================================================
@@ -243,11 +245,13 @@ module link_manager
   // Bank arbitration
   // ==========================================================================
 
-  // Priority on each bank: walk, close, append, free, allocation. Each one
-  // is masked by the requests above it, not by their grants, to keep the
-  // chain short. The result is the same, because a refused request is
-  // refused for a request above it on the same bank.
+  // Priority on each bank: walk, free, close, append, allocation. Walks
+  // fall in even cycles only, so a free write always has the odd cycle of
+  // its bank. Each request is masked by the requests above it, not by
+  // their grants, to keep the chain short. The result is the same, because
+  // a refused request is refused for a request above it on the same bank.
   logic [BANKS-1:0] req_walk;
+  logic             walk_close;
   logic [BANKS-1:0] req_close;
   logic [BANKS-1:0] req_append;
   logic [BANKS-1:0] req_free;
@@ -270,16 +274,22 @@ module link_manager
     assign req_walk[b]   = walk_read & (walk_addr[9:8] == 2'(b));
     assign req_close[b]  = cb_valid & (cb_desc[9:8] == 2'(b));
     assign req_append[b] = aq_valid & (aq_top_desc[9:8] == 2'(b));
-    assign req_free[b]   = fq_valid & ~sweep_active & ~free_direct & (free_bank == 2'(b));
+    assign req_free[b]   = fq_over & ~sweep_active & ~free_direct & (free_bank == 2'(b));
     assign use_walk[b]   = req_walk[b];
-    assign use_close[b]  = req_close[b] & ~req_walk[b];
-    assign use_append[b] = req_append[b] & ~req_walk[b] & ~req_close[b];
-    assign use_free[b]   = req_free[b] & ~req_walk[b] & ~req_close[b] & ~req_append[b];
+    assign use_free[b]   = req_free[b] & ~req_walk[b];
+    assign use_close[b]  = req_close[b] & ~req_walk[b] & ~req_free[b];
+    assign use_append[b] = req_append[b] & ~req_walk[b] & ~req_free[b] & ~req_close[b];
   end
+
+  // A walk that reaches a tail whose close write still waits takes the
+  // deadline from the close buffer, and the write is dropped. The walk
+  // holds that bank, so the close cannot be written in the same cycle.
+  assign walk_close = walk_read & cb_valid & (cb_desc == walk_addr);
+  assign cb_walked  = walk_close;
 
   assign cb_done = |use_close;
   assign aq_pop  = |use_append;
-  assign free_go = fq_valid & ~sweep_active & (free_direct | (|use_free));
+  assign free_go = fq_over & ~sweep_active & (free_direct | (|use_free));
   assign fq_pop  = free_go;
 
   // ==========================================================================
@@ -308,7 +318,9 @@ module link_manager
     assign alloc_pick[b] = alloc_ok[b] & ~|(alloc_ok & rank_better[b]);
   end
 
-  assign alloc_fill = ~alloc_valid & ~sweep_active & |alloc_pick;
+  // A freed index waiting in the queue is reused without a link access
+  assign fq_recycle = ~alloc_valid & ~sweep_active & (fq_count > (FQ_W+1)'(fq_pop));
+  assign alloc_fill = ~alloc_valid & ~sweep_active & ~fq_recycle & |alloc_pick;
 
   always_comb begin
     alloc_bank = 2'd0;
@@ -324,14 +336,16 @@ module link_manager
   always_ff @(posedge clk) begin
     if (rst)
       alloc_valid <= 1'b0;
-    else if (alloc_fill)
+    else if (alloc_fill || fq_recycle)
       alloc_valid <= 1'b1;
     else if (alloc_take)
       alloc_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_fill)
+    if (fq_recycle)
+      alloc_index <= fq_pop ? fq_desc[1] : fq_top;
+    else if (alloc_fill)
       alloc_index <= list_head[alloc_bank];
   end
 
@@ -420,15 +434,21 @@ module link_manager
   // Walk read data
   // ==========================================================================
 
+  logic              walk_close_q;
+  logic [TIME_W-1:0] walk_close_deadline;
+
   always_ff @(posedge clk) begin
-    if (walk_read)
-      walk_bank_q <= walk_addr[9:8];
+    if (walk_read) begin
+      walk_bank_q         <= walk_addr[9:8];
+      walk_close_q        <= walk_close;
+      walk_close_deadline <= cb_entry[TIME_W-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (walk_rd_q) begin
       walk_next_q     <= bank_rdata[walk_bank_q][LINK_W-1 -: DESC_W];
-      walk_d_deadline <= bank_rdata[walk_bank_q][TIME_W-1:0];
+      walk_d_deadline <= walk_close_q ? walk_close_deadline : bank_rdata[walk_bank_q][TIME_W-1:0];
     end
   end
 
@@ -452,8 +472,8 @@ module link_manager
         else $error("link_manager: allocation taken while none is ready");
       assert (!(sweep_active && (walk_valid || app_valid || close_take || free_valid)))
         else $error("link_manager: request during the initialization sweep");
-      assert (!(walk_read && cb_valid && cb_desc == walk_addr))
-        else $error("link_manager: walk reads an entry whose close write waits");
+      assert (!(fq_pop && fq_recycle && fq_count < (FQ_W+1)'(2)))
+        else $error("link_manager: free queue popped twice with one entry");
       for (int i = 0; i < APPEND_DEPTH; i++)
         assert (!(walk_read && aq_full[i] && aq_desc[i] == walk_addr))
           else $error("link_manager: walk reads an entry whose append waits");

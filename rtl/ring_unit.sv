@@ -41,7 +41,10 @@ module ring_unit
   input  logic                              ev_closed_evicted,
   input  logic                              ev_framing_error,
   input  logic                              ev_no_engine,
-  input  logic [TIME_W-1:0]                 now
+  input  logic [TIME_W-1:0]                 now,
+  // time preset
+  output logic                              now_load,
+  output logic [TIME_W-1:0]                 now_load_time
 );
 
   localparam int NODES = 3;
@@ -258,7 +261,7 @@ module ring_unit
     .max_batch      (max_batch)
   );
 
-  // Node 2, status
+  // Node 2, status and time
   assign req_ready[2] = 1'b1;
 
   status_counters u_status_counters (
@@ -273,10 +276,14 @@ module ring_unit
     .ev_no_engine       (ev_no_engine),
     .now                (now),
     .req_valid          (req_valid[2]),
+    .req_write          (req_write[2]),
     .req_addr           (req_addr[2]),
+    .req_data           (req_data[2]),
     .rsp_valid          (rsp_valid[2]),
     .rsp_served         (rsp_served[2]),
-    .rsp_data           (rsp_data[2])
+    .rsp_data           (rsp_data[2]),
+    .now_load           (now_load),
+    .now_load_time      (now_load_time)
   );
 
   // ==========================================================================

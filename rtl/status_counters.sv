@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// status_counters.sv : read-only event counters and time
+// status_counters.sv : event counters and the time register
 // ----------------------------------------------------------------------------
 
 module status_counters
@@ -18,13 +18,23 @@ module status_counters
   input  logic [TIME_W-1:0] now,
   // access from the ring node
   input  logic              req_valid,
+  input  logic              req_write,
   input  logic [7:0]        req_addr,
+  input  logic [31:0]       req_data,
   output logic              rsp_valid,
   output logic              rsp_served,
-  output logic [31:0]       rsp_data
+  output logic [31:0]       rsp_data,
+  // time preset
+  output logic              now_load,
+  output logic [TIME_W-1:0] now_load_time
 );
 
-  localparam int COUNTERS = 7;
+  localparam int         COUNTERS = 7;
+  localparam logic [7:0] NOW_ADDR = REG_STATUS_BASE[7:0] + 8'd7;
+
+  logic now_write;
+
+  assign now_write = req_valid & req_write & (req_addr == NOW_ADDR);
 
   logic [COUNTERS-1:0]       event_reg;
   logic [COUNTERS-1:0][31:0] count;
@@ -55,7 +65,7 @@ module status_counters
   end
 
   // Read response, one cycle after the request
-  // Writes are served like reads and change nothing.
+  // Writes are served like reads. Only a write to now changes anything.
   always_comb begin
     case (req_addr[2:0])
       3'd0:    read_value = count[0];
@@ -80,6 +90,21 @@ module status_counters
   always_ff @(posedge clk) begin
     rsp_served <= req_addr[7:3] == REG_STATUS_BASE[7:3];
     rsp_data   <= read_value;
+  end
+
+  // Time preset, loaded into the time base in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now_load <= 1'b0;
+    end else begin
+      now_load <= now_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (now_write) begin
+      now_load_time <= req_data[TIME_W-1:0];
+    end
   end
 
 endmodule

@@ -11,6 +11,9 @@ module time_base
   input  logic [CLASSES-1:0]               front_valid,
   input  logic [CLASSES-1:0][TIME_W-1:0]   front_deadline,
 
+  input  logic                             load_valid,
+  input  logic [TIME_W-1:0]                load_time,
+
   output logic [TIME_W-1:0]                now,
   output logic                             tick,
   output logic [CLASSES-1:0][TIME_W-1:0]   class_time
@@ -33,7 +36,9 @@ module time_base
     end else begin
       phase <= phase + PHASE_W'(1);
       tick  <= tick_due;
-      if (tick_due)
+      if (load_valid)
+        now <= load_time;
+      else if (tick_due)
         now <= now + TIME_W'(1);
     end
   end
@@ -42,8 +47,9 @@ module time_base
   // The hold is registered one cycle ahead of the tick. Class time only moves
   // at a tick, and a front that changes in that cycle is either later (a pop)
   // or within a few ticks of class time (an insert), so the old value is safe.
+  // A load clears it, because it was computed from the old class time.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || load_valid) begin
       hold <= '0;
     end else begin
       for (int c = 0; c < CLASSES; c++)
@@ -56,6 +62,9 @@ module time_base
   always_ff @(posedge clk) begin
     if (rst) begin
       class_time <= '0;
+    end else if (load_valid) begin
+      for (int c = 0; c < CLASSES; c++)
+        class_time[c] <= load_time;
     end else if (tick_due) begin
       for (int c = 0; c < CLASSES; c++) begin
         if (!hold[c])

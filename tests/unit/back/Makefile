@@ -42,6 +42,8 @@ issue: $(BUILD)/issue/iu_tb
 	$< +seed=$(SEED) +size=1 +batches=400 +hold=2500 +credit=0 +max_rate=2.0 | tee -a $(BUILD)/issue.log | $(CHECK)
 	$< +seed=$(SEED) +size=8 +batches=100 +hold=4000 +credit=0 +max_rate=2.0 | tee -a $(BUILD)/issue.log | $(CHECK)
 	$< +seed=$(SEED) +size=0 +batches=150 +hold=4000 +credit=0 +max_rate=2.0 | tee -a $(BUILD)/issue.log | $(CHECK)
+	$< +seed=$(SEED) +busy=30 | tee -a $(BUILD)/issue.log | $(CHECK)
+	$< +seed=$(SEED) +busy=20 +size=1 +batches=400 +hold=2500 +credit=0 | tee -a $(BUILD)/issue.log | $(CHECK)
 
 smoke: $(BUILD)/smoke/smoke_tb
 	$< +verilator+seed+$(SEED) +verilator+rand+reset+2 | tee $(BUILD)/smoke.log | $(CHECK)

@@ -170,7 +170,7 @@ module dispatcher_smoke_tb;
 
   int stall_link;
   int stall_order;
-  int moving_held;
+  int busy_held;
   int free_held;
   int no_front;
   int decisions;
@@ -184,8 +184,8 @@ module dispatcher_smoke_tb;
       if (u_dut.u_issue_unit.can_decide) begin
         if (u_dut.u_issue_unit.decide)
           decisions++;
-        else if (|(u_dut.front_valid & u_dut.u_issue_unit.front_moving))
-          moving_held++;
+        else if (|u_dut.front_busy)
+          busy_held++;
         else if (|u_dut.front_valid)
           free_held++;
         else
@@ -196,8 +196,8 @@ module dispatcher_smoke_tb;
 
   final begin
     if ($test$plusargs("stats"))
-      $display("closes held by link %0d, by order %0d; decisions %0d, held for a moving front %0d, held otherwise %0d, no front %0d",
-               stall_link, stall_order, decisions, moving_held, free_held, no_front);
+      $display("closes held by link %0d, by order %0d; decisions %0d, held for a busy front %0d, held otherwise %0d, no front %0d",
+               stall_link, stall_order, decisions, busy_held, free_held, no_front);
   end
 
   // ==========================================================================

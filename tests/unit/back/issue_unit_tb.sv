@@ -14,6 +14,7 @@ module issue_unit_tb;
   int          size_mode;
   int          hold_cycles;
   int          credit_mode;
+  int          busy_pct;
   real         max_rate;
 
   logic clk;
@@ -60,7 +61,6 @@ module issue_unit_tb;
   logic [TIME_W-1:0]                   walk_d_deadline;
   logic                                free_valid;
   logic [DESC_W-1:0]                   free_d;
-  logic [5:0]                          free_space;
   logic                                st_wr_valid;
   logic [DESC_W-1:0]                   st_wr_index;
   logic                                st_wr_beat;
@@ -70,11 +70,14 @@ module issue_unit_tb;
   logic                                st_rd_beat;
   logic [BEAT_W-1:0]                   st_rd_data;
   logic [CLASSES-1:0]                  front_valid;
+  logic [CLASSES-1:0]                  front_busy;
+  logic [CLASSES-1:0][REC_W-1:0]       front_index;
   logic [CLASSES-1:0][DESC_W-1:0]      front_head;
   logic [CLASSES-1:0][COUNT_W-1:0]     front_count;
   logic [CLASSES-1:0][ALG_W-1:0]       front_alg;
   logic                                pop_valid;
   logic [CLASS_W-1:0]                  pop_class;
+  logic [REC_W-1:0]                    pop_index;
   logic [ALGORITHMS-1:0][ENGINES-1:0]  cap_mask;
   logic [ENGINE_W-1:0]                 default_engine;
   logic [ENGINES-1:0][CREDIT_W-1:0]    credit_limit;
@@ -123,8 +126,7 @@ module issue_unit_tb;
     .walk_dl_valid     (walk_dl_valid),
     .walk_d_deadline   (walk_d_deadline),
     .free_valid        (free_valid),
-    .free_d            (free_d),
-    .free_space        (free_space)
+    .free_d            (free_d)
   );
 
   descriptor_store u_store (
@@ -146,15 +148,14 @@ module issue_unit_tb;
     .phase           (phase),
     .init_done       (init_done),
     .front_valid     (front_valid),
-    .front_deadline  ('0),
+    .front_busy      (front_busy),
+    .front_index     (front_index),
     .front_head      (front_head),
     .front_count     (front_count),
     .front_alg       (front_alg),
     .pop_valid       (pop_valid),
     .pop_class       (pop_class),
-    .close_taken     (1'b0),
-    .close_class     ('0),
-    .close_deadline  ('0),
+    .pop_index       (pop_index),
     .cap_mask        (cap_mask),
     .default_engine  (default_engine),
     .credit_limit    (credit_limit),
@@ -167,7 +168,6 @@ module issue_unit_tb;
     .walk_d_deadline (walk_d_deadline),
     .free_valid      (free_valid),
     .free_d          (free_d),
-    .free_space      (free_space),
     .st_rd_valid     (st_rd_valid),
     .st_rd_index     (st_rd_index),
     .st_rd_beat      (st_rd_beat),
@@ -234,16 +234,29 @@ module issue_unit_tb;
   task automatic show_fronts();
     for (int c = 0; c < CLASSES; c++) begin
       front_valid[c] = release_fronts && (q_head[c] != q_tail[c]);
+      front_busy[c]  = !front_valid[c] && ($urandom_range(99) < busy_pct);
+      front_index[c] = REC_W'(q_head[c]);
       front_head[c]  = q_desc[c][q_head[c] % QUEUE_MAX][0];
       front_count[c] = COUNT_W'(q_n[c][q_head[c] % QUEUE_MAX]);
       front_alg[c]   = q_alg[c][q_head[c] % QUEUE_MAX];
     end
   endtask
 
+  // Busy flags as the decision sampled them
+  logic [CLASSES-1:0] decided_busy;
+
+  always @(posedge clk)
+    decided_busy = front_busy;
+
   always @(negedge clk) begin
     if (!rst && pop_valid) begin
       int c;
       c = int'(pop_class);
+      for (int h = 0; h < c; h++)
+        if (decided_busy[h])
+          fail($sformatf("class %0d decided while class %0d was busy", c, h));
+      if (pop_index !== REC_W'(q_head[c]))
+        fail("pop names another record");
       if (q_head[c] == q_tail[c])
         fail("pop of an empty class");
       else begin
@@ -430,6 +443,8 @@ module issue_unit_tb;
       hold_cycles = 0;
     if (!$value$plusargs("credit=%d", credit_mode))
       credit_mode = 1;
+    if (!$value$plusargs("busy=%d", busy_pct))
+      busy_pct = 0;
     if (!$value$plusargs("max_rate=%f", max_rate))
       max_rate = 0.0;
     void'($urandom(seed));

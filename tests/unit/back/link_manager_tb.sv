@@ -46,7 +46,6 @@ module link_manager_tb;
   logic [TIME_W-1:0]   walk_d_deadline;
   logic                free_valid;
   logic [DESC_W-1:0]   free_d;
-  logic [5:0]          free_space;
 
   init_sweep u_sweep (
     .clk          (clk),
@@ -82,8 +81,7 @@ module link_manager_tb;
     .walk_dl_valid     (walk_dl_valid),
     .walk_d_deadline   (walk_d_deadline),
     .free_valid        (free_valid),
-    .free_d            (free_d),
-    .free_space        (free_space)
+    .free_d            (free_d)
   );
 
   // ==========================================================================
@@ -130,7 +128,6 @@ module link_manager_tb;
   int                last_walk;
   bit                draining;
   int                alloc_wait;
-  int                space_wait;
   bit                phase;
 
   assign alloc_take = alloc_valid & ~spare_valid & ~rst;
@@ -170,7 +167,6 @@ module link_manager_tb;
       freed          = 0;
       draining       = 1'b0;
       alloc_wait     = 0;
-      space_wait     = 0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_n[s] = 0;
         slot_closing[s] = 1'b0;
@@ -296,8 +292,7 @@ module link_manager_tb;
 
       // New walk in an odd cycle, two cycles after its close at the earliest
       if (phase == 1'b1 && closed_head != closed_tail && now_cycle >= walk_next_ok &&
-          now_cycle >= closed_time[closed_head % CLOSED_MAX] + 2 &&
-          int'(free_space) - frees_reserved >= closed_n[closed_head % CLOSED_MAX] + 4) begin
+          now_cycle >= closed_time[closed_head % CLOSED_MAX] + 2) begin
         int n;
         n = closed_n[closed_head % CLOSED_MAX];
         walk_valid   <= 1'b1;
@@ -308,9 +303,7 @@ module link_manager_tb;
         walk_next_ok  = now_cycle + 2 * n;
         frees_reserved += n;
         closed_head++;
-      end else if (phase == 1'b1 && closed_head != closed_tail && now_cycle >= walk_next_ok &&
-                   now_cycle >= closed_time[closed_head % CLOSED_MAX] + 2)
-        space_wait++;
+      end
     end
   end
 
@@ -338,7 +331,7 @@ module link_manager_tb;
     total = 0;
     for (int b = 0; b < 4; b++)
       total += int'(u_dut.list_count[b]);
-    total += int'(alloc_valid) + int'(spare_valid);
+    total += int'(u_dut.fq_count) + int'(alloc_valid) + int'(spare_valid);
     for (int s = 0; s < SLOTS; s++)
       total += slot_n[s];
     if (total != DESCRIPTORS)
@@ -346,7 +339,7 @@ module link_manager_tb;
     if (walked != freed)
       fail("walked and freed differ");
     $display("link_manager_tb seed %0d: taken %0d walked %0d", seed, taken, walked);
-    $display("  cycles without an index %0d, walks held for free space %0d", alloc_wait, space_wait);
+    $display("  cycles without an index %0d", alloc_wait);
     if (taken > 1)
       $display("  allocation: %0.3f cycles per descriptor", real'(last_take - first_take) / real'(taken - 1));
     if (walked > 1)

@@ -71,6 +71,8 @@ module tb_front;
   logic [DICT_W-1:0]   hdr_dict;
   logic                desc_valid;
   logic [DESC_W-1:0]   desc_index;
+  logic [TIME_W-1:0]   desc_time;
+  logic                index_wait;
   logic                desc_ready;
   logic                st_wr_valid;
   logic [DESC_W-1:0]   st_wr_index;
@@ -103,6 +105,7 @@ module tb_front;
     .rst              (rst),
     .phase            (phase),
     .init_done        (init_done),
+    .class_time       (class_time),
     .sq_valid         (sq_valid),
     .sq_ready         (sq_ready),
     .sq_data          (sq_data),
@@ -117,7 +120,9 @@ module tb_front;
     .hdr_dict         (hdr_dict),
     .desc_valid       (desc_valid),
     .desc_index       (desc_index),
+    .desc_time        (desc_time),
     .desc_ready       (desc_ready),
+    .index_wait       (index_wait),
     .st_wr_valid      (st_wr_valid),
     .st_wr_index      (st_wr_index),
     .st_wr_beat       (st_wr_beat),
@@ -137,8 +142,8 @@ module tb_front;
     .hdr_dict      (hdr_dict),
     .desc_valid    (desc_valid),
     .desc_index    (desc_index),
+    .desc_time     (desc_time),
     .desc_ready    (desc_ready),
-    .class_time    (class_time),
     .sweep_active  (sweep_active),
     .sweep_addr    (sweep_addr),
     .bud_req_valid (bud_req_valid),
@@ -187,6 +192,7 @@ module tb_front;
   int free_rate     = 100;
   int expect_latency = -1;
   int start_phase   = -1;
+  int bound_latency = -1;
 
   // ==========================================================================
   // Reference state
@@ -237,15 +243,20 @@ module tb_front;
   int ring_wait_max = 0;
   int latency_max = 0;
   int replaced_seen = 0;
+  int bound_checked = 0;
+  int bound_max = 0;
   int pool_empty = 0;
   int sweep_ring = 0;
   int dropped_seen = 0;
 
-  // header in flight through the classifier
+  // header in flight through the classifier, and the class time of each
+  // beat 1 in the cycle after its transfer (cycle 0)
   bit                  head_pending;
   logic [BUDGET_W-1:0] head_budget;
-  logic [CLASS_W-1:0]  head_class;
-  logic [TIME_W-1:0]   head_deadline;
+  logic [BUDGET_W-1:0] desc_budget;
+  bit                  stamp_pending;
+  logic [CLASS_W-1:0]  stamp_class;
+  logic [TIME_W-1:0]   stamps [$];
 
   // accept window for throughput figures
   int accept_first = -1;
@@ -289,6 +300,8 @@ module tb_front;
     end
     model_beat1 = 1'b0;
     head_pending = 1'b0;
+    stamp_pending = 1'b0;
+    stamps.delete();
   endtask
 
   // ==========================================================================
@@ -353,6 +366,12 @@ module tb_front;
         fail("control output unknown");
       end
 
+      // ------------------------------------------------------------ stamp time
+      if (stamp_pending) begin
+        stamps.push_back(class_time[stamp_class]);
+        stamp_pending = 1'b0;
+      end
+
       // ------------------------------------------------------------ source side
       if (sq_valid && sq_ready) begin
         if (!model_beat1) begin
@@ -372,6 +391,8 @@ module tb_front;
         end
         else begin
           expected.push_back('{beat0: model_beat0, beat1: sq_data, start: cyc + 1});
+          stamp_pending = 1'b1;
+          stamp_class = model_beat0[HDR_CLASS_LSB +: CLASS_W];
           model_beat1 = 1'b0;
           accepted_model++;
         end
@@ -386,12 +407,11 @@ module tb_front;
 
       // ------------------------------------------------------------ classifier model
       if (head_pending) begin
-        head_deadline = class_time[head_class] + TIME_W'(head_budget);
+        desc_budget = head_budget;
         head_pending = 1'b0;
       end
       if (hdr_valid) begin
         head_budget = model_budget[{hdr_tenant, hdr_class}];
-        head_class = hdr_class;
         head_pending = 1'b1;
         if (bud_req_valid && bud_req_write && bud_req_addr == {hdr_tenant, hdr_class}) begin
           collisions++;
@@ -401,7 +421,12 @@ module tb_front;
         end
       end
       if (desc_valid) begin
-        deadlines.push_back(head_deadline);
+        if (stamps.size() == 0) begin
+          fail("descriptor without a stamp time");
+        end
+        else begin
+          deadlines.push_back(stamps.pop_front() + TIME_W'(desc_budget));
+        end
       end
       if (sweep_active) begin
         model_budget[sweep_addr] = DEFAULT_BUDGET;
@@ -465,6 +490,15 @@ module tb_front;
           end
           if (stall_rate == 0 && alloc_gap == 0 && cyc - expected[0].start > latency_max) begin
             latency_max = cyc - expected[0].start;
+          end
+          if (bound_latency >= 0) begin
+            bound_checked++;
+            if (cyc - expected[0].start > bound_max) begin
+              bound_max = cyc - expected[0].start;
+            end
+            if (cyc - expected[0].start > bound_latency) begin
+              fail($sformatf("uncontended arrival latency %0d, bound %0d", cyc - expected[0].start, bound_latency));
+            end
           end
           model_store[taken[0]][0] = expected[0].beat0;
           model_store[taken[0]][1] = expected[0].beat1;
@@ -694,6 +728,24 @@ module tb_front;
     throughput("aligned", 0, 2);
     throughput("misaligned", 1, 3);
     $display("uncontended latency: at most %0d cycles from beat 1 in the port flops to arrival", latency_max);
+
+    // framing errors without back-pressure, so the join, one cycle after
+    // the arrival, must come within 5 cycles of cycle 0
+    framing_rate = 20;
+    source_gap = 0;
+    bound_latency = 4;
+    bound_checked = 0;
+    source_on = 1'b1;
+    wait_accepted(600);
+    source_gap = 25;
+    wait_accepted(600);
+    drain();
+    check_counts("framing bound");
+    bound_latency = -1;
+    $display("framing bound: %0d arrivals checked, at most %0d cycles from cycle 0 to arrival", bound_checked, bound_max);
+    if (bound_checked < 200) begin
+      fail("too few uncontended arrivals under framing errors");
+    end
 
     // random traffic with framing errors and back-pressure
     source_gap = 20;

@@ -99,12 +99,16 @@ module tb;
   logic [TIME_W-1:0]                tb_now;
   logic                             tb_tick;
   logic [CLASSES-1:0][TIME_W-1:0]   tb_class_time;
+  logic                             tb_load = 1'b0;
+  logic [TIME_W-1:0]                tb_load_time = '0;
 
   time_base u_time_base (
     .clk            (clk),
     .rst            (rst),
     .front_valid    (front_valid),
     .front_deadline (front_deadline),
+    .load_valid     (tb_load),
+    .load_time      (tb_load_time),
     .now            (tb_now),
     .tick           (tb_tick),
     .class_time     (tb_class_time)
@@ -408,6 +412,10 @@ module tb;
       m_class_time   = '0;
       front_valid    <= '0;
       front_deadline <= '0;
+    end else if (tb_load) begin
+      m_now = tb_load_time;
+      for (int c = 0; c < CLASSES; c++)
+        m_class_time[c] = tb_load_time;
     end else if (tb_tick) begin
       for (int c = 0; c < CLASSES; c++) begin
         if (front_valid[c] && $signed(m_class_time[c] - front_deadline[c]) >= $signed(TIME_W'(CLASS_TIME_STOP))) begin
@@ -656,6 +664,20 @@ module tb;
     run_cycles(8000);
     batch_changes = 1'b0;
     drain();
+
+    // Time preset just below the wrap, in the cycle after a tick
+    $display("phase: time preset (cycle %0d)", cycle);
+    @(posedge clk iff tb_tick);
+    tb_load      <= 1'b1;
+    tb_load_time <= 24'hFF_FFF8;
+    @(posedge clk);
+    tb_load      <= 1'b0;
+    @(posedge clk);
+    if (tb_now != 24'hFF_FFF8 || tb_class_time != {CLASSES{24'hFF_FFF8}})
+      fail($sformatf("time preset: now %0h, class time %0h", tb_now, tb_class_time));
+    run_cycles(20 * TICK_CYCLES);
+    if (tb_now != 24'd12)
+      fail($sformatf("time preset: now %0h after 20 ticks, expected c", tb_now));
 
     run_cycles(20);
     $display("accepted %0d, batches %0d, members %0d", accepted, closed_batches, closed_members);

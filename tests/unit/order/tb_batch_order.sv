@@ -21,6 +21,8 @@ module tb_batch_order;
   logic [DICT_W-1:0]                 cls_dict;
   logic [CLASSES-1:0]                close_ok;
   logic [CLASSES-1:0]                front_valid;
+  logic [CLASSES-1:0]                front_busy;
+  logic [CLASSES-1:0][REC_W-1:0]     front_index;
   logic [CLASSES-1:0][TIME_W-1:0]    front_deadline;
   logic [CLASSES-1:0][DESC_W-1:0]    front_head;
   logic [CLASSES-1:0][COUNT_W-1:0]   front_count;
@@ -28,6 +30,7 @@ module tb_batch_order;
   logic [CLASSES-1:0][DICT_W-1:0]    front_dict;
   logic                              pop_valid;
   logic [CLASS_W-1:0]                pop_class;
+  logic [REC_W-1:0]                  pop_index;
 
   always #5 clk = ~clk;
 
@@ -44,13 +47,16 @@ module tb_batch_order;
     .cls_dict       (cls_dict),
     .close_ok       (close_ok),
     .front_valid    (front_valid),
+    .front_busy     (front_busy),
+    .front_index    (front_index),
     .front_deadline (front_deadline),
     .front_head     (front_head),
     .front_count    (front_count),
     .front_alg      (front_alg),
     .front_dict     (front_dict),
     .pop_valid      (pop_valid),
-    .pop_class      (pop_class)
+    .pop_class      (pop_class),
+    .pop_index      (pop_index)
   );
 
   // Reference batches, keyed by head descriptor
@@ -77,6 +83,19 @@ module tb_batch_order;
   int                  pop_percent;
   int                  class_mask;
   int                  deadline_style;
+  int                  late_pop;
+
+  // Decision taken from the fronts; with late_pop it pops one cycle later,
+  // as the issue unit does
+  logic                decided;
+  longint              decided_cycle;
+  int                  decided_head;
+  logic [CLASS_W-1:0]  decided_class;
+  logic [REC_W-1:0]    decided_index;
+  logic [TIME_W-1:0]   decided_deadline;
+  logic [COUNT_W-1:0]  decided_count;
+  logic [ALG_W-1:0]    decided_alg;
+  logic [DICT_W-1:0]   decided_dict;
   logic [TIME_W-1:0]   rising_deadline;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -131,36 +150,58 @@ module tb_batch_order;
   task automatic choose_pop();
     int start;
     pop_valid = 1'b0;
+    if (late_pop && decided) begin
+      decided   = 1'b0;
+      pop_valid = 1'b1;
+      pop_class = decided_class;
+      pop_index = decided_index;
+      return;
+    end
     if (cycle - last_pop < 2)
       return;
     if ($urandom_range(99) >= pop_percent)
       return;
     start = $urandom_range(3);
     for (int k = 0; k < CLASSES; k++) begin
-      if (!pop_valid && front_valid[(start + k) % CLASSES]) begin
-        pop_valid = 1'b1;
-        pop_class = CLASS_W'((start + k) % CLASSES);
+      if (!decided && front_valid[(start + k) % CLASSES]) begin
+        decided          = 1'b1;
+        decided_cycle    = cycle;
+        decided_class    = CLASS_W'((start + k) % CLASSES);
+        decided_head     = int'(front_head[decided_class]);
+        decided_index    = front_index[decided_class];
+        decided_deadline = front_deadline[decided_class];
+        decided_count    = front_count[decided_class];
+        decided_alg      = front_alg[decided_class];
+        decided_dict     = front_dict[decided_class];
       end
     end
+    if (decided && !late_pop) begin
+      decided   = 1'b0;
+      pop_valid = 1'b1;
+      pop_class = decided_class;
+      pop_index = decided_index;
+    end
+    if (decided)
+      last_pop = cycle;
   endtask
 
   task automatic check_pop();
     int head;
     batch_t b;
-    head = front_head[pop_class];
+    head = decided_head;
     if (!held.exists(head)) begin
       $error("popped head %0d of class %0d is not held", head, pop_class);
       errors++;
       return;
     end
     b = held[head];
-    if (b.class_id != pop_class || b.deadline != front_deadline[pop_class] || b.count != front_count[pop_class]
-        || b.alg != front_alg[pop_class] || b.dict != front_dict[pop_class]) begin
+    if (b.class_id != pop_class || b.deadline != decided_deadline || b.count != decided_count
+        || b.alg != decided_alg || b.dict != decided_dict) begin
       $error("front of class %0d does not match batch %0d", pop_class, head);
       errors++;
     end
     foreach (held[h]) begin
-      if (held[h].class_id == pop_class && held[h].accepted <= cycle - 2
+      if (held[h].class_id == pop_class && held[h].accepted <= decided_cycle - 2
           && offset(held[h].deadline) < offset(b.deadline)) begin
         $error("class %0d popped %h ahead of %h", pop_class, b.deadline, held[h].deadline);
         errors++;
@@ -169,7 +210,19 @@ module tb_batch_order;
     end
     held.delete(head);
     pops++;
-    last_pop = cycle;
+  endtask
+
+  // A class that holds a batch closed two cycles ago shows a front or busy
+  task automatic check_present();
+    logic [CLASSES-1:0] holds;
+    holds = '0;
+    foreach (held[h])
+      if (held[h].accepted <= cycle - 2)
+        holds[held[h].class_id] = 1'b1;
+    if ((holds & ~(front_valid | front_busy)) != '0) begin
+      $error("class hidden while it holds a batch: holds %b front %b busy %b", holds, front_valid, front_busy);
+      errors++;
+    end
   endtask
 
   task automatic step();
@@ -180,6 +233,7 @@ module tb_batch_order;
     #1;
     if (pop_valid)
       check_pop();
+    check_present();
     taken = cls_valid && cls_ready;
     if (taken) begin
       if (!close_ok[cls_class]) begin
@@ -262,6 +316,9 @@ module tb_batch_order;
     cls_dict  = '0;
     pop_valid = 1'b0;
     pop_class = '0;
+    pop_index = '0;
+    decided   = 1'b0;
+    late_pop  = 0;
     rst = 1'b1;
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -269,10 +326,12 @@ module tb_batch_order;
     #1;
     check_known();
 
-    // Random traffic over all classes
-    for (int round = 0; round < 3; round++) begin
-      base = (round == 1) ? TIME_W'(-(WINDOW / 3)) : TIME_W'($urandom);
-      deadline_style = round;
+    // Random traffic over all classes, popping at once and, as the issue
+    // unit does, one cycle after the decision
+    for (int round = 0; round < 6; round++) begin
+      late_pop = round / 3;
+      base = (round % 3 == 1) ? TIME_W'(-(WINDOW / 3)) : TIME_W'($urandom);
+      deadline_style = round % 3;
       class_mask     = 3;
       close_percent  = 70;
       pop_percent    = 60;

@@ -70,6 +70,8 @@ module ring_unit_tb;
   logic [BUDGET_W-1:0]              bud_rsp_data;
   logic [6:0]                       events = '0;
   logic [TIME_W-1:0]                now = '0;
+  logic                             now_load;
+  logic [TIME_W-1:0]                now_load_time;
 
   ring_unit dut (
     .clk                (clk),
@@ -103,8 +105,15 @@ module ring_unit_tb;
     .ev_closed_evicted  (events[4]),
     .ev_framing_error   (events[5]),
     .ev_no_engine       (events[6]),
-    .now                (now)
+    .now                (now),
+    .now_load           (now_load),
+    .now_load_time      (now_load_time)
   );
+
+  // Time base stand-in: holds still except for a preset
+  always @(posedge clk) begin
+    if (now_load === 1'b1) now <= now_load_time;
+  end
 
   int errors = 0;
 
@@ -177,6 +186,7 @@ module ring_unit_tb;
   logic [3:0]          model_batch;
   logic [BUDGET_W-1:0] model_budget [256];
   logic [31:0]         model_count [7];
+  logic [TIME_W-1:0]   model_now = '0;
 
   task automatic model_reset();
     for (int i = 0; i < ALGORITHMS; i++) model_cap[i] = DEFAULT_CAP;
@@ -224,7 +234,8 @@ module ring_unit_tb;
     end else if (addr >= 16'h0200 && addr <= 16'h0206) begin
       value = model_count[addr[2:0]];
     end else if (addr == 16'h0207) begin
-      value = 32'(now);
+      if (write) model_now = data[TIME_W-1:0];
+      value = 32'(model_now);
     end else begin
       served = 1'b0;
     end
@@ -384,6 +395,7 @@ module ring_unit_tb;
     end
     if (default_engine !== model_default) fail($sformatf("%s: default_engine", step));
     if (bud_req_valid === 1'bx) fail($sformatf("%s: bud_req_valid unknown", step));
+    if (now_load !== 1'b0) fail($sformatf("%s: now_load not low at rest", step));
     if (max_batch !== model_batch) fail($sformatf("%s: max_batch", step));
     for (int i = 0; i < 256; i++) begin
       if (budget_table[i] !== model_budget[i]) fail($sformatf("%s: budget[%0d]", step, i));
@@ -494,8 +506,10 @@ module ring_unit_tb;
     read_all_registers();
     drain("unmapped readback");
 
-    // Status counters and time; writes to them are served and ignored
+    // Status counters and time; writes to the counters are served and
+    // ignored, and a write to now presets it
     now = 24'h5A_C3E1;
+    model_now = 24'h5A_C3E1;
     pulse_events(5, 7'b000_0001);
     pulse_events(9, 7'b000_0010);
     pulse_events(3, 7'b000_0100);
@@ -515,6 +529,10 @@ module ring_unit_tb;
     for (int i = 0; i < 8; i++) send(1'b1, 16'h0200 + 16'(i), $urandom());
     for (int i = 0; i < 8; i++) send(1'b0, 16'h0200 + 16'(i), 32'd0);
     drain("status");
+    send(1'b1, 16'h0207, 32'hFFFF_FFFE);
+    send(1'b0, 16'h0207, 32'd0);
+    drain("time preset");
+    if (now !== 24'hFF_FFFE) fail($sformatf("time preset: now %h, expected fffffe", now));
 
     // Sustained rate with no gaps and no back-pressure
     gap_pct = 0;

@@ -9,8 +9,10 @@ The specification was reviewed twice before design work, by working
 concrete cases through it. Each finding that held is listed below with its
 failing case, its severity, the fix now in the specification and the test
 or run that covers it. Rows DR-1 to DR-11 are from the first review and
-R2-1 to R2-6 from the second. Bench runs are named by their ``test=``
-argument.
+R2-1 to R2-6 from the second. Rows F-1 to F-7 are faults found later, in
+unit tests, the testbench and trial synthesis, which changed the
+architecture and are kept in the same form. Bench runs are named by their
+``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +28,9 @@ argument.
        at pointer 0 while the ring side stays at 5, so stale frames leave
        on ``ring_out``.
      - serious
-     - Each reset is carried into the other domain, either reset clears
-       both halves of both FIFOs, and the ring ports stay idle until both
-       sides are out of reset.
+     - Either reset clears both halves of both FIFOs, and the ring ports
+       stay idle until both sides are out of reset. The first fix carried
+       each raw reset into the other domain, which left a gap (row F-6).
      - ``test=reset``, ``test=ring_reset``, ``crossings``
    * - DR-2
      - The first descriptor after power-on reads a budget word that the
@@ -153,12 +155,101 @@ argument.
        taken every four cycles.
      - serious
      - The lowest-index OPEN slot is evicted ahead of need, while fewer
-       than 3 slots are FREE and no eviction awaits its grant. The reserve
-       of 3 is to be confirmed against the RTL's ``EVICT_RESERVE``.
+       than 3 slots are FREE and no evicted slot is still CLOSING. The
+       reserve is derived in the specification, section 6.3.
      - obt unit test in ``tests/unit/obt``, ``test=workload`` (more groups
        than slots)
+   * - F-1
+     - A close with an earlier deadline is placed ahead of a class's front
+       between an issue decision and its pop. The pop removes the new
+       front, so the decided batch stays and issues twice, and the new
+       batch is lost.
+     - serious
+     - The pop names the record index that the decision saw, and the head
+       buffer removes the entry with that index, the first or the second.
+     - ``test=tenants``
+   * - F-2
+     - A class 0 batch of eight finds too little room in the link free
+       queue for its frees, or its front is hidden while a refilled record
+       is read, and a lower class goes ahead of it.
+     - serious
+     - The free-room condition is removed, because recycling bounds the
+       free queue (row F-3). A class whose front is busy stops the
+       priority scan, so the decision waits for it.
+     - ``test=workload``, issue unit test in ``tests/unit/back``
+   * - F-3
+     - With one-member batches and descriptors gathered in few banks, free
+       writes lose their bank cycles to walks and entry writes, the free
+       queue fills and the issue figure rises above 2.0.
+     - serious
+     - Freed indices go straight back to allocation without a link
+       access. The walk has the first claim on every bank and a free
+       write yields only to it, so the free queue holds at most four.
+     - ``test=banks``, ``test=tenants``
+   * - F-4
+     - The deadline took the class time of the cycle in which the
+       descriptor left the skid buffer. A descriptor held there by
+       back-pressure across a tick got a later deadline, which depended on
+       the load of the table.
+     - serious
+     - The class time is captured in cycle 0, with beat 1 in the port
+       flops, and travels with the beat. Back-pressure after cycle 0 does
+       not change the deadline.
+     - ``test=credits``, ``test=capacity``, reference model tests
+   * - F-5
+     - Framing was decided behind the skid buffer, so dropped and replaced
+       beats took buffer entries ahead of a good descriptor, and its join
+       came more than 5 cycles after its beat 1 in an otherwise idle
+       block.
+     - serious
+     - Framing is decided at the port flops, and only well-formed
+       descriptors enter the skid buffer.
+     - ``test=framing``, the join bound assertion
+   * - F-6
+     - With a raw-pin reset synchronizer in each domain, the two sides act
+       on an edge of ``rst_n`` about 3 ns and 10 to 15 ns after it. In
+       between one side runs while the other has cleared its pointers, and
+       stale frames leave on ``ring_out``.
+     - serious
+     - Each side sends a synchronized up flag to the other, lowers it
+       before it clears its pointers, and moves frames only while both
+       flags are up.
+     - ring unit test in ``tests/unit/ring``, ``test=reset``,
+       ``test=ring_reset``
+   * - F-7
+     - Trial synthesis at the planned 64 open-batch slots came out a third
+       above the planned size of about 82,000 cells, at the edge of what
+       one sign-off run fits.
+     - serious
+     - ``OPEN_SLOTS`` is 16 by default, the count nearest the planned
+       size. The eviction reserve keeps the throughput at any count.
+     - run record "R01 Trial synthesis and the open-slot count",
+       ``tests/slots`` at 16 and 80 slots
 
-2 Not adopted
+2 Outcome of the second review
+==============================
+
+Every case of the second review held for the plan and was fixed in the
+design, as listed below.
+
+* R2-1 was fixed by moving every heap operation down one level per cycle
+  with starts two cycles apart, so the same-cycle forwarding of each level
+  covers the following operation.
+* R2-2 was fixed by a sorted head buffer of four entries with their
+  records ahead of each heap, from which one-member batches issue every
+  two cycles.
+* R2-3 was fixed by sending a batch with no capable engine to
+  ``default_engine`` with a count, and by letting an engine with no
+  outstanding credits always take a batch.
+* R2-4 was fixed by dropping a beat 1 where beat 0 is expected at the port
+  flops and by ignoring credit returns until the sweep ends, with the
+  engines and the fetch unit reset together with the block.
+* R2-5 was fixed by holding budgets below 2^22 ticks and by a class time
+  for each class that stops while its front is nearly 2^22 ticks overdue.
+* R2-6 was fixed by evicting the lowest-index OPEN batch ahead of need
+  while fewer than 3 slots are FREE.
+
+3 Not adopted
 =============
 
 The first review held that the sign-off cell limit of 164,000 is twice the

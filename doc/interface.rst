@@ -255,8 +255,9 @@ beats are payload, and both beats leave the issue port unchanged.
 Two descriptors join one batch exactly when they have the same class,
 algorithm and dictionary. Tenant and PASID do not take part.
 
-The framing rules are the following. Each dropped beat adds one to
-``framing_errors``.
+The framing rules are the following. They are applied to every transferred
+beat in the order of transfer, whatever back-pressure follows, and each
+dropped beat adds one to ``framing_errors``.
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +272,12 @@ The framing rules are the following. Each dropped beat adds one to
    * - ``sq_last`` high where beat 1 is expected
      - Completes the descriptor.
 
-``sq_ready`` is low while no descriptor index is free (1,024 descriptors in
-the block), while an arrival waits for a slot, and during reset and the
-sweep. Back-pressure from the record free list and from a full heap
-reaches ``sq_ready`` through the open-batch slots.
+``sq_ready`` is low during reset and the sweep. It also falls when the
+block's skid buffer fills, which happens while no descriptor index is free
+(1,024 descriptors in the block) or while an arrival waits for a slot.
+Back-pressure from the record free list reaches ``sq_ready`` through the
+open-batch slots. A dropped beat never takes buffer space or a descriptor
+index.
 
 4 Issue protocol
 ================
@@ -306,9 +309,11 @@ The outputs other than ``iss_valid`` are not defined while ``iss_valid`` is
 low. Batches can follow each other without a gap. The port has no ready,
 because credits bound what each engine receives.
 
-A descriptor's deadline is ``t_c + budget`` modulo 2^24, where ``budget`` is
-the budget table word at {tenant, class} and ``t_c`` is the class time of
-the descriptor's class when it was stamped. The class time equals ``now``
+A descriptor's deadline is ``t_c + budget`` modulo 2^24. ``budget`` is the
+budget table word at {tenant, class}, as section 8 gives it when a ring
+write meets the read. ``t_c`` is the class time of the descriptor's class
+in the cycle after the transfer of its beat 1. Back-pressure after that
+cycle does not change the deadline. The class time equals ``now``
 (register 0x0207) except while its class is held back by the wrap rule of
 the specification, section 6.1. A batch's deadline is the earliest of its
 members' deadlines.
@@ -321,7 +326,10 @@ first) whose front batch has an eligible engine. Within a class, batches
 leave in order of deadline by signed 24-bit difference. The order of
 batches with equal deadlines is free. A class whose front batch has no
 eligible engine does not hold back the other classes, and the batches
-behind its front wait.
+behind its front wait. A class that holds a batch whose front is not yet
+known, for a few cycles after its front has left, holds back the lower
+classes until it is known, so a lower class never passes a higher one
+that can go.
 
 4.2 Engine choice and credits
 -----------------------------
@@ -338,7 +346,7 @@ wrap-around.
 ``outstanding[e]`` starts at 0 after reset. It rises by ``n`` at the
 decision and falls by one for each cycle with ``crd_return[e]`` high. A
 return is counted in the cycle it reaches the counter, one cycle after the
-port flop samples it. Every engine's input queue must hold at least eight
+port flop samples it, and returns are ignored until the sweep has ended. Every engine's input queue must hold at least eight
 descriptors, so that a batch always fits an empty queue, and at least as
 many as its credit limit (16 at reset). The masks, the default engine and the limits
 can be written at any time, and take effect from the next decision.
@@ -462,20 +470,30 @@ Only the listed bits of a write are used.
      - ``now`` (ticks of 16 cycles)
      - 23:0
      - 0
-     - RO
+     - RW, a write loads ``now`` and every class time
 
 Every other address in 0x0000 to 0xFFFF is unmapped. A lowered
 ``max_batch`` closes every OPEN batch at or above the new size. A raised
 ``close_margin`` closes every OPEN batch of the class that is then within
-it, and the close arbiter drains them one every two cycles.
+it, and the close arbiter drains them one every two cycles. The status
+counters count each event one cycle after it, so a read can miss an event
+of the cycle before.
+
+A write to ``now`` loads ``now`` and every class time with bits [23:0] in
+the cycle after the write reaches the register. It takes precedence over a
+tick in that cycle and clears the stop of every class time. Software writes ``now`` only while the
+block holds no descriptor. Otherwise the stamped deadlines are not moved,
+so held batches can close at once or stay open for up to 2^23 ticks, and
+the issue order across the load is undefined.
 
 6 Resets
 ========
 
 Each reset is asynchronous at its pin and released inside the block on a
-clock edge. After ``rst_n`` is released, a sweep of 256 ``clk`` cycles
-writes the default budget and rebuilds the free lists. Every port behaves
-as below while its logic is in reset or in the sweep.
+clock edge. A reset pulse must last at least two cycles of its own clock.
+After ``rst_n`` is released, a sweep of 256 ``clk`` cycles writes the
+default budget and rebuilds the free lists. Every port behaves as below
+while its logic is in reset or in the sweep.
 
 .. list-table::
    :header-rows: 1
@@ -504,9 +522,10 @@ After ``rst_n`` everything held is dropped: descriptors, batches, credit
 counts, status counters and ring register values, which return to reset.
 The engines' input queues and the fetch unit's stream position are reset
 with the block at integration. After ``ring_rst_n`` alone, the frames in
-flight are lost and get no response, and the configuration is kept. Either
-reset keeps both ring ports idle until both domains are out of reset and
-the sweep has ended.
+flight are lost and get no response, and the configuration is kept. A
+write among those frames may or may not have taken effect, so software
+reads back or rewrites what it was loading. Either reset keeps both ring
+ports idle until both domains are out of reset and the sweep has ended.
 
 A transfer held across the end of a reset is taken in the first cycle that
 the port's ready rises. A held ingress beat with ``sq_last`` high is then
@@ -517,8 +536,11 @@ the default budget of 1,024 ticks unless the ring has written its word.
 7 Latency and throughput
 ========================
 
-The latency bounds are listed below. They hold when the path is not
-back-pressured.
+The latency bounds are listed below. The join bound holds for an
+uncontended arrival, one that meets no back-pressure from the open-batch
+table, the store write path or the supply of descriptor indices between
+its beat 1 and its join (specification, section 4.1). The issue bound
+holds for every batch.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +553,7 @@ back-pressured.
    * - Beat 1 in the port flops to batch join
      - cycle 0
      - 5 cycles
-     - 3 cycles
+     - 3 to 5 cycles
    * - Issue decision to first beat on the port
      - cycle 0
      - 6 cycles
@@ -557,15 +579,18 @@ below, or it is stated that the order is free.
    * - Requests
      - Outcome
    * - A join and a close on one slot
-     - They cannot meet in one cycle. A due slot is marked CLOSING at the
-       end of the cycle that made it due. An arrival that matches in that
-       cycle joins, and the batch closes with it. Later arrivals with the
-       key open a new slot.
-   * - A ring write and a classifier read of one budget word
-     - The classifier's schedule settles it. The ring access waits for an
-       idle classifier cycle, so a classifier read in the same cycle sees
-       the old word, and later reads see the new one. To be confirmed
-       against the classifier's RTL.
+     - They never meet, because a slot that is CLOSING takes no join and
+       only CLOSING slots are granted. A batch that reaches ``max_batch``
+       takes no further join. A batch made due by its deadline is marked
+       up to three cycles after the join that made it due, so the next
+       arrival with its key can still join it. Later arrivals with the key
+       open a new slot.
+   * - A ring write and a header read of one budget word
+     - Header reads use odd cycles and ring accesses even cycles. A ring
+       write requested in the cycle of a header read of the same word is
+       accepted in the next cycle, so that descriptor gets the old budget.
+       Every header read after the write's accept cycle gets the new one.
+       A ring request waits at most one cycle, or until the sweep ends.
    * - An insert and a pop on one heap in one start slot
      - Merged into one replace operation. Both take effect, and the next
        front is the earlier of the new batch and the remaining entries.
@@ -573,6 +598,10 @@ below, or it is stated that the order is free.
      - All are marked CLOSING. The arbiter grants them round-robin, one
        every two cycles, and each batch enters its class in deadline order
        whatever its grant order.
+   * - A close that becomes its class's front between an issue decision
+       and its pop
+     - The decided batch leaves. The new close stays and is the front at
+       the next decision.
    * - A credit return and a decision for one engine in one cycle
      - Both apply. The decision sees the count before the return, and the
        count becomes ``outstanding + n - 1``.
@@ -588,9 +617,20 @@ below, or it is stated that the order is free.
      - Returned unchanged with bit 62 low. No register changes.
    * - A ring write to a read-only register
      - Returned with bit 62 high. No register changes.
+   * - A ring write to ``now`` and a tick in one cycle
+     - The loaded value is kept, and the tick is lost.
+   * - A ring write to ``now`` while the block holds descriptors
+     - Not allowed. The outcome is given in section 5.2.
+   * - A ring write in flight at a ``ring_rst_n``
+     - Its effect is not defined, and it gets no response (section 6).
    * - A close into a class whose heap holds 255 entries, or with no free
        record
      - The close waits in its slot. Other classes' closes are granted.
-   * - A new key with no FREE slot
-     - The arrival waits and ``sq_ready`` falls. In steady state the
-       eviction reserve keeps a FREE slot ahead of need.
+   * - An arrival with no FREE slot left
+     - The arrival waits, even if its key matches an OPEN batch, and
+       ``sq_ready`` falls once the skid buffer is full. In steady state the
+       eviction reserve keeps FREE slots ahead of need.
+   * - Two classes, the higher one holding a batch whose front is still
+       being read
+     - The decision waits for that front. A lower class does not go ahead
+       of it.

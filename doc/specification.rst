@@ -35,7 +35,7 @@ list. The names below are fixed, because the sign-off targets use them.
    * - Port prefixes
      - ``sq_``, ``iss_``, ``crd_``, ``ring_``, ``scan_``
    * - Sizing parameter
-     - ``OPEN_SLOTS``, 64 planned, 16 to 80 accepted
+     - ``OPEN_SLOTS``, 16 by default, 16 to 80 accepted
    * - Throughput figures
      - ``ingress_cycles_per_descriptor``, ``issue_cycles_per_descriptor``,
        each at most 2.0
@@ -74,6 +74,15 @@ specification.
    * - Engines
      - 8
      - credits up to 16 each
+
+The plan set 64 open-batch slots. Trial synthesis at 64 slots came out a
+third above the planned size of about 82,000 cells, and the open-batch
+table is the only unit whose size follows the parameter. ``OPEN_SLOTS`` is
+therefore 16 by default, the count that comes nearest the planned size
+(run record "R01 Trial synthesis and the open-slot count"). The throughput
+does not depend on the count, because the eviction reserve of section 6.3
+keeps FREE slots ahead of new keys. The count only limits how many key
+groups build batches at once.
 
 2 Interfaces
 ============
@@ -122,8 +131,8 @@ The interface specification gives every port, protocol and outcome in full.
 The ingress budget leaves 319 ps inside the block in each direction
 (909 ps less 590 ps), before clock uncertainty. For this reason ``sq_ready``
 is a flop output, the ingress inputs are captured at the west edge, and a
-two-entry skid buffer behind the port flops absorbs the descriptor that is
-already in flight when ready falls. The issue and credit ports leave 499 ps
+skid buffer behind the port flops takes the beats that are already in
+flight when ready falls (section 4.1). The issue and credit ports leave 499 ps
 inside the block, and their flops sit in the east strip.
 
 3 Clocks, resets and modes
@@ -176,19 +185,21 @@ Setup is checked at SS, 0.63 V, 100 C with OCV, and hold at SS and FF.
 ----------
 
 Each reset is asynchronous at its pin and enters through a reset
-synchronizer in its own domain. The synchronized reset is released on a
-clock edge and resets every register of its domain synchronously, because
-no ASAP7 scan flop has an asynchronous reset. The clock must run during
-reset. The clock-gate wrapper ORs its domain's synchronized reset into the
-enable, so a register behind a closed gate is reset too. Each reset is
-also carried into the other domain by a second reset synchronizer there,
-and either reset clears both halves of both ring FIFOs.
+synchronizer in its own domain (``u_reset_sync`` at the top for ``rst_n``,
+``u_ring_reset_sync`` in the ring unit for ``ring_rst_n``). The
+synchronized reset is released on a clock edge and resets every register of
+its domain synchronously, because no ASAP7 scan flop has an asynchronous
+reset. The clock must run during reset, and a reset pulse must be long
+enough for its synchronizer to sample it (interface specification,
+section 6). The clock-gate wrapper ORs its domain's synchronized reset into the enable, so
+a register behind a closed gate is reset too.
 
-After ``rst_n`` is released inside the block, an initialization sweep runs
-for 256 cycles. It writes every budget table word with the default budget
-of 1,024 ticks and rebuilds the four free lists in the link RAM. No memory
+An initialization sweep writes every budget table word with the default
+budget of 1,024 ticks and rebuilds the four free lists in the link RAM. It
+is active while ``rst_n`` is held and runs for 256 cycles after the
+release inside the block, and then ``init_done`` rises. No memory
 word is read before it has been written since reset, and no port accepts a
-transfer during the sweep.
+transfer before ``init_done``.
 
 A reset of ``rst_n`` alone has the following effect.
 
@@ -205,20 +216,22 @@ A reset of ``rst_n`` alone has the following effect.
    * - Status counters and time
      - Cleared. ``now`` and every class time restart at 0.
    * - Credits
-     - Every outstanding count restarts at 0. ``crd_return`` is ignored
-       during reset and the sweep.
+     - Every outstanding count restarts at 0. ``crd_return`` passes through
+       its port flops and is ignored until ``init_done``.
    * - Ports
      - ``sq_ready``, ``iss_valid``, ``ring_in_ready`` and ``ring_out_valid``
        are low until the sweep ends.
    * - Ring FIFOs
-     - Both halves of both FIFOs are cleared. Frames in flight are lost.
+     - Both halves of both FIFOs are cleared (section 3.3). Frames in
+       flight are lost.
 
 The engines and the fetch unit share ``rst_n`` at integration. A reset
 therefore also empties every engine's input queue and restarts the fetch
 unit's stream at a descriptor boundary. A beat held on the ingress port
 across the end of reset is accepted in the first cycle that ``sq_ready``
 rises. If that beat has ``sq_last`` high, it is dropped by the framing rule
-of section 4.1, so the block never takes payload for a header.
+at the port flops (section 4.1), so the block never takes payload for a
+header.
 
 A reset of ``ring_rst_n`` alone has the following effect.
 
@@ -229,7 +242,8 @@ A reset of ``ring_rst_n`` alone has the following effect.
    * - Item
      - Effect of ``ring_rst_n`` alone
    * - Ring port and FIFOs
-     - Cleared on both sides. Frames in flight are lost and get no response.
+     - Cleared on both sides. Frames in flight are lost and get no response
+       (section 3.3).
    * - Ring registers and budgets
      - Kept. Dispatching goes on with the configuration it has.
    * - Ports
@@ -238,7 +252,40 @@ A reset of ``ring_rst_n`` alone has the following effect.
    * - Ingress, issue, credits
      - Unaffected.
 
-3.3 Modes
+3.3 Ring crossing across resets
+-------------------------------
+
+Each ring FIFO has one half in each domain, so a reset of either domain
+must stop and clear both halves. Each domain keeps an up flag. The ring
+side's flag (``ring_up``) is high while ``ring_rst_n`` is released, and the
+``clk`` side's flag (``clk_up``) is high while ``rst_n`` is released and
+``init_done`` is high. Each flag crosses to the other domain through a
+two-flop synchronizer (``u_ring_up_sync`` on ``clk``, ``u_clk_up_sync`` on
+``ring_clk``). A side moves frames only while its own flag and the other
+side's synchronized flag are both high. It clears its FIFO halves while
+the other side's flag is low.
+
+A side entering reset lowers its flag first and clears its own FIFO
+pointers later, two cycles later on the ``clk`` side and one cycle later on
+the ``ring_clk`` side. The other side sees the flag fall and freezes before
+any pointer jump can reach it, and it clears its own halves after that.
+``ring_in_ready`` and ``ring_out_valid`` stay low until both flags are up.
+
+The plan carried each raw reset pin into the other domain through a second
+reset synchronizer instead. The two synchronizers of one pin act at
+different times, about 3 ns after the pin edge on ``clk`` and 10 to 15 ns
+after it on ``ring_clk``. In that gap one side ran on while the other had
+cleared its pointers, and stale frames left on ``ring_out`` (design review,
+rows DR-1 and F-6). With the up flags the freeze always comes before the clear,
+whatever the two clocks' phases.
+
+Frames in flight at a ``ring_rst_n`` get no response. A write among them
+may or may not take effect, depending on whether it reached its register
+before the ``clk`` side froze. A node in the middle of a budget table
+access finishes the access and then drops the frame, so the budget macro
+never sees half an access.
+
+3.4 Modes
 ---------
 
 In ``func`` the block runs at the targets above. In ``shift`` both clocks
@@ -288,15 +335,32 @@ tests.
 
 A descriptor is two beats, beat 0 (``sq_last`` low) then beat 1
 (``sq_last`` high). Beat 0 carries the header in its low 48 bits, and both
-beats are stored whole. A beat with ``sq_last`` high where beat 0 is
-expected is accepted and dropped. A beat with ``sq_last`` low where beat 1
-is expected replaces the pending beat 0, which is dropped. Each such event
-adds one to ``framing_errors``.
+beats are stored whole.
 
-The ingress takes a descriptor index from the link manager before it
-accepts beat 0. The budget table is read with the {tenant, class} of beat 0.
-An arrival then takes the path below. Cycle 0 is the cycle in which beat 1
-is held in the port flops.
+Every ``sq_`` input goes straight into a port flop at the west edge.
+Framing is decided at the port flops, beat by beat in the order of the
+pins, with the rules of the interface specification, section 3. A dropped
+beat therefore never enters the skid buffer or takes a descriptor index,
+and a framing error cannot delay the descriptors behind it. Only
+well-formed descriptors enter the skid buffer.
+
+The skid buffer behind the port flops holds three beats. Two entries take
+the beats that can still arrive after ready falls, because ``sq_ready`` is
+registered. The third holds a beat for one cycle until its bank phase
+(section 4.4). ``sq_ready`` for the next cycle is high when ``init_done``
+is high and the buffer's count in the next cycle, plus one while
+``sq_ready`` is high now, is at most 2. A beat 0 at the head of the buffer
+takes a descriptor index from the link manager before it leaves.
+
+The deadline of a descriptor is ``t_c + budget`` modulo 2^24. ``t_c`` is the
+class time of the descriptor's class in cycle 0, the cycle in which beat 1
+is held in the port flops. That time is captured there and travels with
+beat 1 through the skid buffer, so back-pressure after cycle 0 does not
+change the deadline. The budget is read at {tenant, class} when beat 0
+leaves the skid buffer, and the read data is registered. Section 10 gives
+the budget that a descriptor sees when a ring write meets its read.
+
+An arrival then takes the path below.
 
 .. list-table::
    :header-rows: 1
@@ -305,18 +369,43 @@ is held in the port flops.
    * - Cycle
      - Step
    * - 0
-     - Beat 1 in the port flops. The budget word is being read.
+     - Beat 1 in the port flops. The class time is captured.
    * - 1
-     - Deadline = class time + budget, with the class time of this cycle.
+     - Deadline computed into the classifier's arrival queue.
    * - 2
-     - Key and deadline reach the open-batch table.
+     - Arrival offered to the open-batch table and registered there.
+       Match.
    * - 3
-     - Match and slot update complete (join, open or wait).
+     - Slot update complete (join or open).
 
-The join therefore follows cycle 0 by 3 cycles, against a bound of 5. Every
-slot computes its own next state from its own key compare and deadline
-compare, so only the choice of a free slot and the hit index are global.
-This keeps the match and update within one cycle.
+The table above holds when beat 1 arrives in its own bank phase with
+nothing queued ahead of it. The other alignments take longer, as listed
+below, and the bound is 5 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Alignment of the arrival
+     - Join in cycle
+   * - Beat 1 in its bank phase, nothing queued ahead
+     - 3
+   * - Beat 1 out of its bank phase, held one cycle in the skid buffer
+     - 4
+   * - Its own beat 0 still waiting for its phase, or two beats queued
+       ahead
+     - 5
+
+The bound applies to an uncontended arrival. An arrival is uncontended
+when, from the transfer of its beat 1 until the table accepts it, the
+table takes every arrival offered to it, the store write path stays ready,
+and no beat 0 at the head of the skid buffer waits for a descriptor index.
+An RTL assertion in the top level checks the bound under exactly these
+conditions.
+
+Every slot computes its own next state from its own key compare and
+deadline compare, so only the choice of a free slot and the hit index are
+global. This keeps the match and update within one cycle.
 
 4.2 Open-batch table
 --------------------
@@ -326,20 +415,31 @@ descriptor indices, a count of 1 to 8, the batch deadline (the earliest
 member deadline) and the tail's own deadline. At most one OPEN slot holds a
 given key, and a CLOSING slot never takes a join.
 
-An arriving key is compared with every slot in one cycle. An OPEN hit joins
-that slot, which raises its count, makes the arrival its tail and lowers the
-batch deadline to the arrival's deadline if that is earlier. The join
-writes the link RAM entry of the previous tail as {next = new index,
-deadline = previous tail's deadline}. With no hit, the arrival opens the
-lowest-index FREE slot. With no hit and no FREE slot, the arrival waits and
-the ingress lowers ``sq_ready``.
+The arrival is registered at the table and its 22-bit key is compared flat
+with every slot in one cycle. A slot matches only while it is OPEN and its
+count is below ``max_batch``. An OPEN hit joins that slot, which raises its
+count and makes the arrival its tail. The join writes the link RAM entry
+of the previous tail as {next = new index, deadline = previous tail's
+deadline}. In the same cycle the lowest-index FREE slot loads the
+arrival's fields whether or not another slot matches, and the hit decides
+which of the two keeps the arrival. The load therefore never waits for the
+compare.
 
-A slot becomes CLOSING at the end of the cycle that makes it due, for one of
-three reasons:
+``arr_ready`` is a flop. It is high while the count of FREE slots exceeds
+the arrivals already accepted and not yet placed, so an accepted arrival
+always finds a slot. An arrival whose key matches an OPEN slot also waits
+while no slot is left FREE for it. The wait reaches ``sq_ready`` through
+the classifier and the skid buffer.
 
-* Size. Its count reaches ``max_batch``.
+A slot becomes CLOSING for one of three reasons:
+
+* Size. Its count reaches ``max_batch``. The slot takes no further join,
+  and it is CLOSING at the end of that cycle.
 * Deadline. Its batch deadline less its class time is at most the class's
-  ``close_margin``, by signed 24-bit difference.
+  ``close_margin``, by signed 24-bit difference. A member's deadline enters
+  the batch deadline in the cycle after its join, and the due flag is
+  registered. A batch made due by a join therefore becomes CLOSING up to
+  three cycles after that join, and it can take joins until then.
 * Eviction. The reserve rule of section 6.3 selects it.
 
 4.3 Batch order and issue
@@ -347,8 +447,12 @@ three reasons:
 
 A granted close takes a record index, writes the record and enters the
 ordering structure of its class (section 7). The issue unit takes the front
-of the highest-priority class that can go (section 9) and streams the batch.
-The issue pipeline is given below, with the decision in cycle 0.
+of the highest-priority class that can go (section 9) and streams the
+batch. The store takes a read of beat ``b`` only in cycles of phase ``b``
+(section 4.4), so decisions are made in odd cycles only, and every beat 0
+read and every walk read falls in an even cycle. The issue pipeline is
+given below, with the decision in cycle 0 and a batch of ``n``
+descriptors.
 
 .. list-table::
    :header-rows: 1
@@ -356,36 +460,83 @@ The issue pipeline is given below, with the decision in cycle 0.
 
    * - Cycle
      - Step
-   * - 0
-     - Decision: class, engine, head descriptor and count from the head
-       buffer.
+   * - 0 (odd)
+     - Decision, registered. Class, engine, head descriptor, count and
+       record index come from the class fronts.
    * - 1
-     - Store read request for beat 0 of the head leaves the issue unit.
+     - Pop to the batch order, naming class and record index. Link read of
+       the head entry. Store read of beat 0 of the head. The engine's
+       outstanding count rises by ``n``.
    * - 2
-     - Address flop in the bank channel, macro read.
-   * - 3
-     - Read data captured in the bank channel.
-   * - 4
-     - Mux of the four banks of a row, registered in the middle band.
+     - Store read of beat 1 of the head. The link registers the head's next
+       pointer and deadline.
+   * - 1 + 2j
+     - For member ``j`` of the batch (1 to ``n`` - 1): walk read and beat 0
+       store read of member ``j``, deadline of member ``j`` - 1 captured,
+       member ``j`` - 1 freed. Beat 1 is read in the cycle after.
    * - 5
-     - Mux of the two rows into the east port flops.
+     - Store data of the head's beat 0 back (section 4.4), into the east
+       flops.
    * - 6
-     - First beat on the issue port.
+     - First beat on the issue port. Beat ``b`` of member ``j`` leaves in
+       cycle 6 + 2j + b.
+   * - 2n
+     - Last store read of the batch. The next decision can be made here.
 
-The decision to first beat takes 6 cycles, which is the bound. The link
-manager walks the batch list ahead of the store reads, and the next
-decision is made while the current batch streams, so consecutive batches
-leave back to back.
+The decision to first beat takes exactly 6 cycles, which is the bound, and
+an RTL assertion checks it for every batch. The next decision falls in the
+cycle of the last store read, so consecutive batches, one-member batches
+included, leave back to back.
 
-4.4 Descriptor store phases
----------------------------
+The pop names the record index that the decision saw. Between the
+decision and the pop, a close with an earlier deadline can be placed ahead
+of the front in the head buffer, which moves the decided batch to the
+second entry. The head buffer removes its first entry if the index
+matches, and otherwise the second, the only other place the decided batch
+can be.
+
+A class holds back the classes below it while its front is busy, that is,
+while it holds a batch but its front is not valid yet, for example for
+about three cycles while a refilled front's record is read. The decision
+then waits instead of taking a lower class. A close
+still being written into an empty class is not yet a front and does not
+make the class busy.
+
+4.4 Descriptor store phases and latency
+---------------------------------------
 
 Descriptor ``d`` lives at word ``d[7:0]`` of bank pair ``d[9:8]``, beat 0 in
 the even bank of the pair and beat 1 in the odd bank. Even banks are written
-in even cycles and read in odd cycles, and odd banks the reverse. The
-ingress and issue streams are aligned to these phases by a one-beat
-register, so a write and a read never meet on a bank. Each stream moves one
-beat per cycle, which is exactly one descriptor every two cycles.
+in even cycles and read in odd cycles at their macro pins, and odd banks
+the reverse, so a write and a read never meet on a bank. Each stream moves
+one beat per cycle, which is exactly one descriptor every two cycles.
+
+The ingress sends beat ``b`` in a cycle of phase ``b``, using the skid
+buffer entry that holds a beat for a cycle. The write stream has two
+register stages between the ingress output register and the macro pins, a
+midway register in the store and each bank's own register, so the write
+reaches the macro in the same phase.
+
+A read request for beat ``b`` is made in a cycle of phase ``b`` and returns
+its data a fixed 4 cycles later (``STORE_LATENCY``), as listed below. A
+read must come at least 2 cycles after the same beat left the ingress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - t
+     - ``st_rd_valid`` with ``st_rd_index``, ``st_rd_beat`` = phase of t
+   * - t + 1
+     - Address in the bank channel, macro read
+   * - t + 2
+     - Read data captured in the bank channel
+   * - t + 3
+     - Row registers, each an AND-OR of its four banks (0 to 3, 4 to 7)
+   * - t + 4
+     - ``st_rd_data``, the two row registers ORed
 
 5 Memories
 ==========
@@ -509,36 +660,45 @@ CLOSING and waits for its grant is covered while it waits less than 2^21
 ticks (30 ms). It waits longer only when every record is held by batches
 whose engines return no credits for that time.
 
+The stop test is registered one cycle before each tick. A ring write to
+``now`` (register 0x0207) loads ``now`` and every class time in the next
+cycle, takes precedence over a tick in that cycle and clears the stop. It
+lets a test reach the 24-bit wrap in a short run. Its outcome at the ports,
+and the rule that it is written only while the block holds no descriptor,
+are given in the interface specification, section 5.2.
+
 6.2 Close arbiter
 -----------------
 
 Many slots can become due in one tick, while the record port and the heap
 take one close every two cycles. Due slots are therefore marked CLOSING and
-granted one at a time by a round-robin arbiter over the CLOSING slots, at
-most one grant every two cycles. A grant is given only when a record index
-is free and the class's heap holds fewer than 255 entries. The grant frees
-the slot, writes the tail's link entry {next unused, tail's own deadline},
-writes the record and inserts the batch into its class. A close into a
-class that cannot take it waits in its slot. Further arrivals then fill
-the remaining slots, and the back-pressure reaches ``sq_ready``.
+granted one at a time by a round-robin arbiter over the CLOSING slots,
+starting from the slot after the last grant. The arbiter grants at most
+once every two cycles, and only into an empty or draining output register.
+A slot's request is gated by ``close_ok`` of its class, which the batch
+order raises while a record index is free and the class can take an
+insert. A granted slot is FREE in the next cycle. The close writes the
+tail's link entry {next unused, tail's own deadline}, writes the record
+and inserts the batch into its class. A close into a class that cannot
+take it waits in its slot. Further arrivals then fill the remaining slots,
+and the back-pressure reaches ``sq_ready``.
 
-A join and a close cannot meet on one slot. A slot is marked CLOSING at the
-end of the cycle that made it due and only CLOSING slots are granted, so an
-arrival that matches a slot in the cycle in which it becomes due joins it,
-and the batch closes with that member.
+A join and a close cannot meet on one slot, because only CLOSING slots are
+granted and a CLOSING slot takes no join. A batch made due by a join can
+take joins until it is marked (section 4.2), and it closes with them.
 
 6.3 Eviction reserve
 --------------------
 
 If eviction waited for an arrival that finds no FREE slot, every new key
 would wait for the marking, the grant and the release, and the rate would
-fall to one descriptor every four cycles. A batch is therefore evicted
-ahead of need. In each cycle in which the count of FREE slots is below the
-reserve R and no evicted slot awaits its grant, the lowest-index OPEN slot
-is marked CLOSING.
+fall to one descriptor every three or four cycles. A batch is therefore
+evicted ahead of need. In each cycle in which the count of FREE slots is
+below the reserve R (``EVICT_RESERVE``) and no evicted slot is still
+CLOSING, the lowest-index OPEN slot is marked CLOSING.
 
-R is sized from the loop below. An arrival with a new key opens a slot in
-cycle ``t``.
+R is sized from the loop below, in which an arrival with a new key opens a
+slot in cycle ``t`` and new keys keep arriving every two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -548,41 +708,63 @@ cycle ``t``.
      - Cycle
    * - Arrival opens a slot
      - t
-   * - Lowered free count registered and seen, slot marked
+   * - Lowered free count seen, lowest OPEN slot marked
      - t + 1
-   * - Marked slot CLOSING, granted unless a grant was just given
+   * - Marked slot CLOSING and requesting
+     - t + 2
+   * - Grant, or one cycle later when the arbiter has just granted
      - t + 2 or t + 3
    * - Released slot FREE for the match
      - t + 4 at the latest
 
-Because grants come every two cycles and the evicted slot is granted in the
-cycle after its marking, one eviction completes every two cycles, which is
-the arrival rate. Two more arrivals open slots during the loop, and the
-free count in steady state settles at R - 1. ``sq_ready`` is a flop, so the
-table must keep a FREE slot for the arrival in the match and one for the
-arrival being accepted, which needs R - 1 >= 2. Hence R = 3. The RTL's
-``EVICT_RESERVE`` parameter is 3, and the value is to be confirmed by the
-open-batch table's unit test and the workload run with more groups than
-slots. The reserve costs R slots of batching, so at ``OPEN_SLOTS = 16`` up
-to 13 groups build at once.
+The derivation follows from the loop.
+
+#. One eviction completes every two cycles, which is the arrival rate, so
+   the free count does not drift once the loop runs.
+#. Two more arrivals open slots while one eviction goes round the loop, so
+   the free count in steady state settles at R - 1.
+#. ``arr_ready`` is a flop (section 4.2), so the table needs a FREE slot
+   for the arrival in the match and one for the arrival being accepted,
+   which needs R - 1 >= 2.
+#. Hence R = 3.
+
+The measured rate with a new key at every arrival is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - R
+     - Cycles per arrival
+   * - 2
+     - 2.5
+   * - 3
+     - 2.000
+
+``EVICT_RESERVE`` is 3, and the RTL refuses a smaller value. The reserve
+costs R slots of batching, so at the default of 16 slots up to 13 groups
+build at once.
 
 6.4 Close margins
 -----------------
 
 The close margin of a class is the time that a due batch needs to leave the
-block. It includes the drain of ``OPEN_SLOTS`` closes queued at once, the
-way from grant to the last beat on the issue port, and one tick because the
-class time can advance by 2.
+block. It includes the late marking of a due batch, the drain of
+``OPEN_SLOTS`` closes queued at once, the way from grant to the last beat
+on the issue port, and one tick because the class time can advance by 2.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - Term
-     - 64 slots
+     - 16 slots
      - 80 slots
+   * - Due flag registered and slot marked, at most
+     - 3 cycles
+     - 3 cycles
    * - Drain, one close every two cycles
-     - 128 cycles
+     - 32 cycles
      - 160 cycles
    * - Record write and head buffer insert
      - 4 cycles
@@ -590,6 +772,9 @@ class time can advance by 2.
    * - Batch streaming ahead of it, at most
      - 16 cycles
      - 16 cycles
+   * - Wait for an odd decision cycle
+     - 1 cycle
+     - 1 cycle
    * - Decision to first beat
      - 6 cycles
      - 6 cycles
@@ -597,10 +782,10 @@ class time can advance by 2.
      - 15 cycles
      - 15 cycles
    * - Total
-     - 169 cycles, 11 ticks
-     - 201 cycles, 13 ticks
+     - 77 cycles, 5 ticks
+     - 205 cycles, 13 ticks
    * - With the tick of a double advance
-     - 12 ticks
+     - 6 ticks
      - 14 ticks
 
 The reset margin of 16 ticks (233 ns) covers every ``OPEN_SLOTS`` in the
@@ -615,10 +800,14 @@ behind higher classes or for credits can still leave after its deadline.
 
 A record is written once, at the close, and read at most once, when its
 batch moves from the heap into the head buffer. A batch that enters the
-head buffer directly carries its record from the close itself. Record
-indices come from a free list of 256 in flops, and an index is freed when
-its batch is taken by the issue decision. The record macro alternates write
-cycles and read cycles.
+head buffer directly carries its record from the close itself. The record
+macro alternates write cycles and read cycles. A close is accepted in a
+read cycle, and its record is written and the batch placed in the next
+cycle, a write cycle.
+
+Record indices come from a 256-bit bitmap in flops, which keeps one free
+index ready so that a close takes it at once. An index is freed at the
+issue pop, by the record index that the pop names (section 4.3).
 
 The worst case is a stream of one-member batches at the full rate. It gives
 one close and one issue every two cycles, so one write and at most one read
@@ -632,21 +821,29 @@ head buffer.
 
 Each class has a sorted head buffer of four entries in flops, ahead of its
 heap. An entry holds {deadline, record index, record}. Every buffer entry
-is at or before every heap entry. A close enters the buffer when its
-deadline is before the buffer's last entry, or when the buffer is not full
-and the heap is empty. A full buffer then passes its last entry to the
-heap. Any other close goes to the heap. While the buffer is not full and
-the heap is not empty, the heap root is popped into the buffer with its
-record read from the macro.
+is at or before every heap entry. A close goes into the buffer ahead of the
+first entry with a later deadline, or at the end while the heap is empty,
+and a full buffer then passes its last entry to the heap. Any other close
+goes to the heap.
+
+An entry bound for the heap, a close or a displaced last entry, waits in a
+one-entry register. It is written only in close cycles and taken by the
+next heap start, which is always the following cycle. When the buffer held
+fewer than four entries and the heap side is not empty, the heap start
+also pops the root into the end of the buffer, and an insert and a refill
+in one start merge into a replace. The refilled entry's record is read
+from the macro in a later read cycle and matched by record index, so an
+entry that has moved in the buffer meanwhile still gets its record. The
+front is not valid while its record is read, about three cycles, and the
+issue decision treats the class as busy then (section 4.3).
 
 The buffers let one-member batches leave at the full rate. Without them the
 decision would wait for a heap pop and a record read after every batch,
 about four cycles for a batch that streams in two. With them the decision
-reads the buffer front in flops. A refill takes at most 4 cycles from the
-pop to the entry in the buffer (root in level 0 flops, wait for a read
-cycle, macro read, buffer write), during which two entries leave at the
-full rate. Three entries cover that, and the fourth absorbs the close that
-enters the buffer in the same window.
+reads the buffer front in flops. A refill takes about four cycles from the
+heap start to the record in the buffer, during which two entries leave at
+the full rate. Three entries cover that, and the fourth absorbs the close
+that enters the buffer in the same window.
 
 7.3 Heaps
 ---------
@@ -654,7 +851,8 @@ enters the buffer in the same window.
 Each class has a heap of 255 entries of {deadline 24, record index 8}.
 Levels 0 to 4 (31 entries) are flops. Levels 5, 6 and 7 are one 64x64 macro
 each, and a word holds a sibling pair, so one read returns both children.
-The heap operations are listed below.
+Each node's two subtree counts are kept in flops. The heap operations are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -663,28 +861,40 @@ The heap operations are listed below.
    * - Operation
      - Action
    * - Insert
-     - Follows the path from the root to position n + 1, given by the
-       occupancy count in flops. Each level keeps the earlier of its entry
-       and the carried entry and carries the later one down.
+     - Walks down from the root. Each node keeps the earlier of its entry
+       and the carried entry and carries the later one on. The walk goes
+       to the right child only when the right subtree holds fewer entries
+       than the left, and an empty node takes the carried entry.
    * - Pop
-     - Removes the root. The last entry moves to the root and sinks, each
-       level swapping with the earlier child.
+     - Removes the root. The hole moves down, and at each level the earlier
+       child moves up into it.
    * - Replace
-     - A waiting insert and a pop in the same start slot. The new entry
-       takes the root and sinks, and the count is unchanged.
+     - A waiting insert and a refill pop in one start. The new entry takes
+       the root and sinks while a child is earlier, and the count is
+       unchanged. A new entry that is not after the root leaves the heap
+       unchanged and is returned as the popped entry.
 
-A heap starts at most one operation every two cycles, and every operation
-moves down one level every cycle. An operation started in cycle ``s`` works
-on level ``k`` in cycle ``s + k``. The next one works on level ``k`` in
-cycle ``s + k + 2``, after the earlier one has written it. Its read of
-level ``k + 1`` falls in the same cycle as the earlier operation's write of
-that level, and each level forwards its write data to a read of the same
-word in that cycle. With starts two cycles apart and two cycles per level,
-the later operation would read a level before the earlier one filled it.
+A heap starts operations only in read cycles of the record macro, so at
+most one every two cycles, and every operation moves down one level every
+cycle. An operation started in cycle ``t`` writes level ``L`` in cycle
+``t + L``, and in the same cycle it reads what it needs next: the sibling
+pair below for a pop or a replace, or its own next node for an insert. The
+flop levels register their read address, so that they behave like the
+macro levels. The next operation reaches level ``L`` in cycle ``t + L + 2``,
+after the earlier one has written it. A read of a word in the cycle in
+which the same word is written gets the write data from the level's
+forwarding register. With starts two cycles apart and two cycles per
+level, the later operation would read a level before the earlier one
+filled it.
 
-Each level compares 24-bit deadlines on macro read data within one cycle.
-The estimated budget of that path at SS is given below. It rests on the
-typical-only macro model.
+For example, a heap holds root 10 with children 20 and 40, and 20 has
+children 30 and 50. Pops started two cycles apart return 10, 20 and 30.
+The heap unit test runs this case.
+
+A child's presence is taken from its subtree count, so unwritten data
+never reaches a compare. Each level compares 24-bit deadlines on macro read
+data within one cycle. The plan's budget of that path at SS is given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -707,12 +917,16 @@ typical-only macro model.
    * - Total, against 909
      - 722
 
-A sibling word can hold one entry beyond the occupancy count. The level
-ignores it by the count, so unwritten data never reaches a compare.
+Synthesis leaves about 30 ps of slack on this path, less than the plan's
+budget. Both figures are estimates, because they rest on the typical-only
+macro model.
 
-A close into class ``c`` waits while heap ``c`` holds 255 entries. With the
-head buffers holding four, the 256 records run out before one heap can fill,
-so in practice the record free list makes the wait. Both waits act through
+A close into class ``c`` waits while heap ``c`` holds 255 entries. With
+four buffer entries per class and 256 records in all, a heap holds at most
+252 entries, so this stall cannot occur at the top level, and the record
+free list makes the wait instead. The stall is kept as a guard, because
+the heap must stay correct on its own if the record count or the buffer
+depth changes, and the heap unit test reaches it. Both waits act through
 the close arbiter.
 
 8 Link RAM and descriptor schedule
@@ -723,58 +937,70 @@ the close arbiter.
 
 The link RAM has four banks, one per bank pair, and bank ``d[9:8]`` holds
 the entry of ``d``. Each bank keeps its own free list (head, tail and count
-in flops). The macro has no write mask, so each slot keeps its tail's own
-deadline and every entry is written once as a whole word. A descriptor
-costs the link RAM the four accesses below.
+in flops), built by the sweep. The macro has no write mask, so each slot
+keeps its tail's own deadline and every entry is written once as a whole
+word. The accesses of a descriptor are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 18 12 70
 
    * - Access
      - Kind
-     - Bank
-   * - Allocation
-     - read
-     - chosen, outside the walk and write banks of the window
+     - When
    * - Entry
      - write
-     - previous tail's bank at a join, the tail's own bank at a close
+     - Always, once. Previous tail's entry at a join (append), the tail's
+       own entry at a close.
    * - Walk
      - read
-     - bank of the next member, fixed by the list
+     - Always, once, when the batch issues.
+   * - Allocation
+     - read
+     - Only when no freed index is waiting to be reused. It takes the head
+       of the idle bank with the most free entries.
    * - Free
      - write
-     - bank of the freed descriptor, queued
+     - Only when more than ``FREE_KEEP`` = 2 freed indices wait.
 
-8.2 Bank windows and worst case
--------------------------------
+A freed index goes straight back to the allocation register without a link
+RAM access. At one descriptor in and one out every two cycles, every
+allocation is served from recycled indices, so a descriptor costs the link
+RAM two accesses, the entry write and the walk read. Free writes and
+allocation reads occur only while one side runs ahead of the other.
 
-At one descriptor in and one out every two cycles, a two-cycle window
-carries four link accesses, against eight bank cycles. The walk, the entry
-write and the free have fixed banks, and the allocation takes a bank that
-neither the walk nor the entry write uses. Consecutive members of a batch
-therefore lie in different banks. A bank is full in a window only when the
-walk and the entry write both fall on it. The allocation never meets that
-bank, because it has at least two other banks to choose from.
+8.2 Bank schedule
+-----------------
 
-The free and the append are the accesses that can wait. Appends (entry
-writes at a join) wait in a queue of four, and frees in a queue of 16, the
-RTL's ``APPEND_DEPTH`` and ``FREE_DEPTH``. On each bank the walk goes
-first, then the close's entry write, the append, the free and the
-allocation. A queued access is refused in a window only when its bank is
-already taken by the walk and the close, or by the walk and an append. A
-refused window adds one entry to a queue, and any window with a spare cycle
-in the entry's bank removes it, so a queue grows only during a run of
-windows in which the walk and the entry writes share the bank of every
-queued entry. Such a run needs batches of one in one bank and joins to
-tails in the same bank, and it must last 16 windows to fill the free
-queue. Only then does the walk wait. The sustained workload includes that
-pattern.
+On each bank the requests are granted in this order: walk, free write,
+close write, append write, allocation read. Walk reads fall in even cycles
+only, because issue decisions are made in odd cycles (section 4.3), and
+frees enter the free queue at most one every two cycles. Both throughput
+figures then hold at 2.0 for any bank pattern, for the reasons below.
 
-Allocation can also wait when both banks that are free to it have empty
-free lists. That needs more than 512 descriptors in flight in those two
-banks, so it occurs only when the store is more than half full.
+#. The walk has the first claim on every bank, so issue never waits on the
+   link RAM.
+#. A free write yields only to the walk, and every two-cycle window has a
+   cycle without a walk. Each free write is granted within two cycles, so
+   the free queue holds at most ``FREE_KEEP`` + 2 = 4 entries
+   (``FREE_DEPTH`` = 4, 3 measured) and never holds back the issue unit.
+#. An entry write loses its window only when the walk has its bank in the
+   even cycle and a free write or the other entry write has it in the odd
+   cycle. Closes are back-pressured and can wait. Appends wait in a queue
+   of ``APPEND_DEPTH`` = 4 (2 measured), whose overflow is an RTL
+   assertion. A close is taken only while the append queue is empty, so
+   every member's entry is written before its tail can be walked.
+#. Allocation reads come last, but in steady state every allocation is
+   served from recycled indices.
+
+A walk can reach a tail whose close write has not been granted yet. It then
+takes the deadline from the close buffer, and that write is dropped,
+because the entry is never read again.
+
+The index is allocated before the descriptor's key is known, so
+consecutive members of a batch can lie in one bank. The schedule above
+does not need them apart. The bench's two-tenant run, its one-member
+batches and its bank patterns measure 2.0 for both figures.
 
 9 Issue, engines and credits
 ============================
@@ -787,10 +1013,13 @@ eligible engine. The capable engines are the bits of ``cap_mask[a]``. When
 ``outstanding[e] + n <= credit_limit[e]`` or when ``outstanding[e]`` is
 zero. The decision takes the highest-priority class that can go, and among
 its eligible engines the first after the engine of the previous decision.
-A class that cannot go does not block the others.
+A class whose front has no eligible engine does not block the others. A
+class whose front is busy does, until the front is known (section 4.3).
 
-The credit count ``outstanding[e]`` rises by ``n`` at the decision and
-falls by one for each cycle with ``crd_return[e]`` high. At integration
+The credit count ``outstanding[e]`` rises by ``n`` in the cycle after the
+decision and falls by one for each cycle with ``crd_return[e]`` high.
+Credit returns pass through the port flops and are ignored until
+``init_done``. At integration
 each engine's input queue holds at least eight descriptors, so a batch
 always fits an empty queue, and at least as many as its credit limit (16
 at reset). A batch therefore never hangs on a lowered limit or a limit
@@ -805,46 +1034,57 @@ and ``iss_batch_end`` marks the last beat.
 ================
 
 The ring loads the budget table, capability masks, default engine, credit
-limits, close margins and maximum batch size, and reads the status
-counters. A frame of 64 bits (write flag, served flag, 16-bit address,
-32-bit data) enters on ``ring_in`` and crosses into ``clk``. It passes
-every register node in order, and the node that owns the address serves
-it. It then returns on ``ring_out`` through the second crossing. Frames
-therefore return in order, and a frame that no node owns returns
-unchanged. The interface specification gives the frame format and the
-register map with its reset values, sections 5.1 and 5.2. The register
-groups are listed below.
+limits, close margins and maximum batch size, reads the status counters
+and loads the time base. A frame of 64 bits (write flag, served flag,
+16-bit address, 32-bit data) enters on ``ring_in`` and crosses into
+``clk``. It passes the three register nodes in order, and the node that
+owns the address serves it. It then returns on ``ring_out`` through the
+second crossing. Frames therefore return in order, and a frame that no
+node owns returns unchanged. The interface specification gives the frame
+format and the register map with its reset values, sections 5.1 and 5.2.
+The nodes are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Addresses
-     - Group
+     - Node
    * - 0x0000-0x00FF
-     - Budget table, one word per {tenant, class}, in the budget macro
+     - Budget table, one word per {tenant, class}, in the budget macro,
+       through the classifier
    * - 0x0100-0x0124
      - Configuration flops: capability masks, default engine, credit
-       limits, close margins, maximum batch size
+       limits, close margins, maximum batch size, each behind its own
+       clock gate
    * - 0x0200-0x0207
-     - Status counters and ``now``, read only
+     - Status counters, read only, and ``now``, read and write
 
-Budget table accesses use the classifier's idle cycles. The classifier
-reads the table at most once every two cycles, so a ring access waits at
-most one cycle. Loading all 256 budget words takes about 1,410 ``clk``
-cycles, so the sweep's default budget is what the first descriptors after
-reset see.
+Each node holds one frame and takes a new one only when it is empty. A
+node clears bit 62 of a frame as it enters, and the owner sets it. The
+status counters register each event first and count it one cycle later.
+The ring carries about one frame every 1.25 ``ring_clk`` cycles, so
+loading all 256 budget words takes about 1.6 us and the sweep's default
+budget is what the first descriptors after reset see.
+
+The budget macro serves header reads in odd cycles and ring accesses in
+even cycles only. A ring request therefore waits at most one cycle, or
+until the end of the sweep while the sweep runs, and every ring budget
+access returns its response exactly 2 cycles after it is accepted. A ring
+write requested in the cycle of a header read of the same word is accepted
+in the next cycle, so that descriptor gets the old budget. Every header
+read after the write's accept cycle gets the new budget. Bits [31:22] are
+written as zero.
 
 11 Scan
 =======
 
 Sixteen balanced scan chains cover the ``clk`` domain and one covers the
-``ring_clk`` domain, so no chain crosses a clock. An estimated 20,000
-``clk`` flops (the open-batch slots hold about 6,100 of them, the heap flop
-levels about 4,000) give chains of about 1,250 flops, which shift in
-12.5 us at 100 MHz. The ``ring_clk`` chain is much shorter. Flops are
-swapped for scan flops after the floorplan and stitched by location after
-the first global placement.
+``ring_clk`` domain, so no chain crosses a clock. At 16 slots the flow
+swaps 20,072 flops for scan flops. The ``clk`` chains hold 1,228 or 1,229
+flops each and shift in about 12.3 us at 100 MHz. The ``ring_clk`` chain
+holds 417. Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement.
 
 No chain ends on a synchronizer's first stage, because the last flop of a
 chain drives ``scan_out`` and a first stage samples an asynchronous signal.
@@ -859,8 +1099,8 @@ chain.
 ---------
 
 Utilization is the area of standard cells and macros over the core area,
-taken from the scan-inserted netlist. The macro area follows from the LEF
-sizes, and the cell area is an estimate until synthesis.
+taken from the scan-inserted netlist. The plan derived the outline as
+below, from the macros' LEF sizes and an estimated cell area.
 
 .. list-table::
    :header-rows: 1
@@ -887,17 +1127,43 @@ sizes, and the cell area is an estimate until synthesis.
    * - Core at 62%
      - 64,900
 
-At 4:3 the core is then 294 by 221 um. The rows of macros set the final
-size. Two macro rows of 84 um and a middle band of 54 um give a height of
-222 um, and 4:3 gives 296 um. The core is 296 by 222 um (65,712 um2, 61%
-at the estimated cell area). The outline is fixed from the measured area at
-RTL freeze.
+At 4:3 the core is then 294 by 221 um. The rows of macros set the
+height. Two macro rows of 84 um and a middle band of 54 um give 222 um, and
+4:3 gives 296 um, so the plan's core was 296 by 222 um.
+
+The flow fixes the outline from the synthesized netlist, with every flop
+counted at its scan-flop size, at 62% utilization and a 4:3 die, rounded
+to whole rows and sites. The outline measured at the default of 16 slots
+is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Plan
+     - Measured
+   * - Core (um)
+     - 296 x 222
+     - 299.21 x 223.56
+   * - Die (um)
+     - not set
+     - 303.53 x 227.88
+   * - Starting utilization
+     - 62%
+     - 61.9%
+   * - Utilization after placement
+     - not set
+     - 63.1% to 63.8%
+
+The die adds a margin of 2.16 um on each side of the core. The core height
+holds the two macro rows of 84 um and a middle band of 55.56 um.
 
 12.2 Regions
 ------------
 
 The floorplan follows the data flow from west to east. Its regions are
-listed below. Coordinates are estimates.
+listed below, in core coordinates of the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -907,43 +1173,48 @@ listed below. Coordinates are estimates.
      - Place (x, y in um)
      - Contents
    * - West zone
-     - x 0 to 43, full height
-     - Ingress flops at the edge, skid buffer, classifier, budget macro
+     - x 0 to 51.5, full height
+     - Ingress flops at the edge, skid buffer, classifier, budget macro in
+       the middle
    * - South macro row
-     - x 43 to 273, y 0 to 84
-     - Four store banks, then the heap column pair of classes 2 and 3
+     - x 51.5 to 281.2, y 0 to 84
+     - Store banks 0 to 3, then the heap column pair of classes 2 and 3
    * - North macro row
-     - x 43 to 273, y 138 to 222
-     - Four store banks, then the heap column pair of classes 0 and 1
+     - x 51.5 to 281.2, y 139.56 to 223.56
+     - Store banks 4 to 7, then the heap column pair of classes 0 and 1
    * - Middle band
-     - full width, y 84 to 138
+     - full width, y 84 to 139.56
      - Open-batch table (west), link macros and link manager (centre),
        record macro, batch order and issue logic (east), store write and
        read buses
    * - East strip
-     - x 273 to 296, full height
+     - x 281.2 to 299.21, full height
      - Issue and credit port flops
 
-A store bank is its two 256x128 macros mirrored to face a 16 um channel,
-which holds the bank's address, write data and read capture flops. A bank
-is 49.44 um wide (2 x 16.72 + 16), and the four banks of a row take
-197.8 um. Adjacent banks abut back to back, where neither has pins. A heap
-column is the three level macros of one class stacked to 84 um, and two
-columns face a 15 um channel, 31.7 um wide in all. Each heap's level logic
-sits in that channel beside its macros.
+The macro rows are placed against the 18 um east strip, and the west zone
+takes the rest of the width. A store bank is its two 256x128 macros
+mirrored to face a 16 um channel, which holds the bank's address, write
+data and read capture flops. A bank is 49.44 um wide (2 x 16.72 + 16), and
+the four banks of a row take 197.8 um. Adjacent banks abut back to back,
+where neither has pins. A heap column is the three level macros of one
+class stacked to 84 um, level 5 nearest the middle band, and two columns
+face a 15.12 um channel, 31.8 um wide in all. Each heap's level logic sits
+in that channel beside its macros.
 
-In the middle band the four link macros form two facing pairs, each 32.9 um
-wide with a 15 um channel. The 42 um macros of the band leave 6 um above
-and below, which is a placement keep-out. Channels and strips beside macros
-that hold cells are at least 15 um wide, because ASAP7 rows under 14 um get
-no taps. Macros keep their LEF orientation or its mirror about the
-vertical axis, so their pins stay on M4.
+The four link macros form two facing pairs with a 15.12 um channel, on the
+south edge of the middle band over the backs of store pairs 0 and 1 and of
+pairs 2 and 3, so that no store channel is capped. The record macro sits at
+the east end of the band with its pins towards the issue logic. Channels
+and strips beside macros that hold cells are at least 15 um wide, because
+ASAP7 rows under 14 um get no taps. South row macros are placed R0 or MY
+and north row macros MX or R180, so every macro's pins face its channel and
+stay on M4.
 
 12.3 Pins
 ---------
 
-Pins are placed by edge as listed below. West and east pins use the
-horizontal layers M4 and M6, and south pins the vertical layers M5 and M7.
+Pins are placed by edge as listed below, 10 um or more from the corners.
+West and east pins are on M4, and south pins on M5.
 
 .. list-table::
    :header-rows: 1
@@ -954,34 +1225,36 @@ horizontal layers M4 and M6, and south pins the vertical layers M5 and M7.
      - Pins
      - Spacing
    * - West
-     - ingress
+     - ingress, control bits between the two halves of the data
      - 259
-     - 0.86 um over 222 um
+     - 0.80 um
    * - East
-     - issue and credit
+     - issue and credit, control bits between the two halves of the data
      - 296
-     - 0.75 um over 222 um
+     - 0.70 um
    * - South
-     - ring (132), clocks and resets (4), scan (35)
+     - ring and ``ring_clk`` group (136), ``clk``, ``rst_n`` and
+       ``scan_en`` (3), ``clk`` scan chains (32)
      - 171
-     - 1.7 um over 296 um
+     - by group
 
-The ring pins sit on the south edge of the west zone. ``clk`` and ``rst_n``
-sit at the mouth of the channel of the third south bank (x near 167 um), so
-the clock enters between the banks it drives. ``ring_clk`` and
-``ring_rst_n`` sit beside the ring pins, and the scan pins are spread along
-the south edge.
+The ring group holds the ring port, ``ring_clk``, ``ring_rst_n`` and the
+``ring_clk`` chain's scan pins, on the south edge of the west zone.
+``clk``, ``rst_n`` and ``scan_en`` sit at the mouth of the channel of store
+pair 2, the middle of the row, so the clock enters between the banks it
+drives. The scan pins of the ``clk`` chains are spread in chain order over
+the other channel mouths and the east strip.
 
 13 Power grid
 =============
 
 Followpin rails on M1 and M2 are joined by via stacks to a mesh on M8 and
-M9. M5 straps over the macros reach their M4 supply pins. No signal is
+M9. M5 straps at a pitch of 5.4 um reach the macros' M4 supply pins. No signal is
 routed above M7. The block is fed through bump pads of about 16 um on a
 50 um pitch for each rail. The pad grid is aligned so that a VDD and a VSS
 pad sit over each heap column pair, where the power density is highest.
-M8 and M9 straps of each rail run at about 8 um pitch, so each pad covers
-two straps of its own rail. Sign-off takes several points on the M9 straps
+M8 and M9 straps of each rail run at a pitch of 10.8 um, so each pad covers
+at least one strap of its own rail. Sign-off takes several points on the M9 straps
 under each pad as sources, not one point a bump.
 
 The power estimate and the IR budget follow. The macro figures are the
@@ -1100,5 +1373,6 @@ every run against the model's rules. The latency bounds of sections 4.1 and
 The sustained workload offers a descriptor every two cycles and returns
 credits promptly. It reports each throughput figure as the cycles between
 the first and last descriptor of a steady window divided by the descriptors
-less one, and it gives the activity for power. It runs at 16, 64 and 80
-slots and includes more groups than slots.
+less one, and it gives the activity for power. It includes more groups than
+slots. The testbench runs at the default of 16 slots, and a project test
+runs its sustained workload at 16 and 80 slots.

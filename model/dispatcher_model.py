@@ -37,6 +37,7 @@ REG_CREDIT_BASE  = 0x0118
 REG_MARGIN_BASE  = 0x0120
 REG_MAX_BATCH    = 0x0124
 REG_STATUS_BASE  = 0x0200
+REG_NOW          = 0x0207
 
 STATUS_NAMES = (
     "descriptors_accepted",
@@ -116,6 +117,7 @@ class Slot:
     tail_deadline: int = 0
     reason: str = ""
     marked_window: int = 0
+    due_deadline: int = None
 
 
 @dataclass
@@ -196,7 +198,7 @@ class ClassOrder:
 class Dispatcher:
     """One step is a window of two clk cycles."""
 
-    def __init__(self, open_slots=64, evict_reserve=EVICT_RESERVE,
+    def __init__(self, open_slots=16, evict_reserve=EVICT_RESERVE,
                  class_time_stop=True):
         if not 16 <= open_slots <= 80:
             raise ValueError("OPEN_SLOTS must lie in 16 to 80")
@@ -261,6 +263,10 @@ class Dispatcher:
         """Offer one beat; returns True when it is accepted."""
         if not self.ready():
             return False
+
+        # Framing at the port, in pin order
+        # A dropped beat never reaches the skid buffer, so it takes no
+        # descriptor index.
         if not last:
             if self.pending_beat0 is not None:
                 self.status["framing_errors"] += 1
@@ -284,6 +290,9 @@ class Dispatcher:
         fields = header_fields(beat0)
         index = self.free_descriptors.pop(0)
         cls = fields["cls"]
+
+        # Stamp with the class time of cycle 0, the cycle in which beat 1 is
+        # registered. A wait for a slot afterwards does not move it.
         budget = self.budget[(fields["tenant"] << 2) | cls]
         deadline = (self.class_time[cls] + budget) & TIME_MASK
         descriptor = Descriptor(index, self.sequence, beat0, beat1, cls,
@@ -349,9 +358,15 @@ class Dispatcher:
             return self.max_batch
         if REG_STATUS_BASE <= address < REG_STATUS_BASE + len(STATUS_NAMES):
             return self.status[STATUS_NAMES[address - REG_STATUS_BASE]] & 0xFFFFFFFF
-        if address == REG_STATUS_BASE + len(STATUS_NAMES):
+        if address == REG_NOW:
+            if write_data is not None:
+                self._load_time(write_data & TIME_MASK)
             return self.now
         return None
+
+    def _load_time(self, time):
+        self.now = time
+        self.class_time = [time] * CLASSES
 
     def write_register(self, address, data):
         return self.ring_access(FRAME_WRITE | (address << 32) | (data & 0xFFFFFFFF))
@@ -370,6 +385,7 @@ class Dispatcher:
             self.sweep_windows -= 1
             self.credit_returns = [0] * ENGINES
         else:
+            self._register_due_deadlines()
             self._match()
             self._grant()
             self._refill()
@@ -388,6 +404,14 @@ class Dispatcher:
             return
         descriptor = self.arrival
         key = (descriptor.cls, descriptor.algorithm, descriptor.dictionary)
+
+        # The table takes an arrival only while a FREE slot is left for it,
+        # whether it then joins or opens.
+        free = [slot for slot in self.slots if slot.state == FREE]
+        if not free:
+            self.waited_windows += 1
+            return
+
         hits = [slot for slot in self.slots if slot.state == OPEN and slot.key == key]
         assert len(hits) <= 1
         if hits:
@@ -399,16 +423,13 @@ class Dispatcher:
             if earlier(descriptor.deadline, slot.deadline):
                 slot.deadline = descriptor.deadline
         else:
-            free = [slot for slot in self.slots if slot.state == FREE]
-            if not free:
-                self.waited_windows += 1
-                return
             slot = free[0]
             slot.state = OPEN
             slot.key = key
             slot.head = slot.tail = descriptor.index
             slot.count = 1
             slot.deadline = slot.tail_deadline = descriptor.deadline
+            slot.due_deadline = None
         self.arrival = None
         self._check_size(slot)
 
@@ -531,14 +552,21 @@ class Dispatcher:
             behind = signed_difference(self.now, time) > 1
             self.class_time[cls] = (time + (2 if behind else 1)) & TIME_MASK
 
+    def _register_due_deadlines(self):
+        for slot in self.slots:
+            if slot.state == OPEN:
+                slot.due_deadline = slot.deadline
+
     def _mark_due(self):
+        # The deadline test sees a member one window after its join, so a
+        # batch made due by a join can take the next arrival too.
         for slot in self.slots:
             if slot.state == OPEN:
                 self._check_size(slot)
-            if slot.state != OPEN:
+            if slot.state != OPEN or slot.due_deadline is None:
                 continue
             cls = slot.key[0]
-            if signed_difference(slot.deadline, self.class_time[cls]) <= self.close_margin[cls]:
+            if signed_difference(slot.due_deadline, self.class_time[cls]) <= self.close_margin[cls]:
                 self._mark(slot, "deadline")
 
     def _mark_evictions(self):

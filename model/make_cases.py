@@ -47,7 +47,7 @@ def tags(batch):
 class Case:
     """Drives the model with bench commands and records the expected outcome."""
 
-    def __init__(self, name, open_slots=64):
+    def __init__(self, name, open_slots=16):
         self.name = name
         self.model = dm.Dispatcher(open_slots=open_slots)
         self.model.step(dm.SWEEP_WINDOWS)
@@ -249,7 +249,7 @@ def case_credit_empty_queue():
 
 def case_all_due():
     case = Case("all_due")
-    keys = 56
+    keys = case.model.open_slots - dm.EVICT_RESERVE
     for sequence in range(keys):
         case.send(sequence, sequence, 0, 1, 0x2000 + sequence)
     case.write(dm.REG_MARGIN_BASE, 0x8000 - 1)
@@ -280,10 +280,7 @@ def case_store_full():
 
 def case_time_wrap():
     case = Case("time_wrap")
-    start = 0xFFFF00
-    case.lines.append(f"preset_time 0x{start:06x}")
-    case.model.now = start
-    case.model.class_time = [start] * dm.CLASSES
+    case.write(dm.REG_NOW, 0xFFFF00)
     case.write(dm.REG_MAX_BATCH, 1)
     case.write(dm.REG_CAP_BASE + 2, 0x01)
     case.write(dm.REG_CREDIT_BASE, 1)
@@ -337,6 +334,8 @@ def case_ring_map():
     case.read(dm.REG_MAX_BATCH)
     case.write(STATUS["descriptors_accepted"], 55)
     case.read(STATUS["descriptors_accepted"])
+    case.write(dm.REG_NOW, 0xAB123456)
+    case.read(dm.REG_NOW)
     case.read(0x0300)
     case.read(0x0125)
     return case

@@ -55,8 +55,9 @@ keeps free slots for new keys; slots only limit how many affinity groups build
 at once.
 
 Standard cells take 12,100 um2 at 16 slots and the 34 macros 27,261 um2, so
-the plan's estimate of 12,400 um2 of cells holds, and the outline at 62%
-starting utilization stays near 291 by 218 um.
+the plan's estimate of 12,400 um2 of cells holds. The floorplan then counts
+the flops at their scan-flop size, which gave a core of 299.21 by 223.56 um
+at 61.9% starting utilization.
 
 The estimated slacks come from synthesis's own layout estimate (wires by
 fan-out, clock tree and port buffers) and are not placed timing.

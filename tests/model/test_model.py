@@ -67,6 +67,28 @@ def test_deadline_is_class_time_plus_budget():
     assert model.issued[0].descriptors[0].deadline == time + 300
 
 
+def test_deadline_is_stamped_in_cycle_0_and_kept_while_the_arrival_waits():
+    model = new_model(open_slots=16)
+    model.write_register(dm.REG_MAX_BATCH, 1)
+    model.write_register(dm.REG_BUDGET_BASE + (3 << 2 | 2), 500)
+    single_engine(model, limit=1)
+    tag = 0
+    while model.waited_windows == 0:
+        beat0 = make_cases.beat0_of(tag, 3, 2, 0, tag)
+        if model.send(beat0, make_cases.beat1_of(tag)):
+            stamped = (model.class_time[2] + 500) & dm.TIME_MASK
+            tag += 1
+        model.step()
+    waiting = model.arrival
+    assert waiting.deadline == stamped
+    run(model, 8 * 6, credits=False)
+    assert model.arrival is waiting
+    assert model.class_time[2] != dm.signed_difference(stamped, 500) & dm.TIME_MASK
+    model.run_until_idle()
+    issued = {d.sequence: d.deadline for batch in model.issued for d in batch.descriptors}
+    assert issued[waiting.sequence] == stamped
+
+
 def test_budget_is_held_below_two_to_the_22():
     model = new_model()
     model.write_register(dm.REG_BUDGET_BASE, 0x00400005)
@@ -79,6 +101,22 @@ def test_class_time_advances_one_tick_per_sixteen_cycles():
     run(model, 8 * 10)
     assert model.now == start + 10
     assert model.class_time == [model.now] * dm.CLASSES
+
+
+def test_now_register_loads_now_and_every_class_time():
+    model = new_model()
+    run(model, 8 * 3)
+    frame = model.write_register(dm.REG_NOW, 0x12FFFF00)
+    assert frame & dm.FRAME_SERVED
+    assert frame & 0xFFFFFFFF == 0x12FFFF00
+    assert model.read_register(dm.REG_NOW) == 0xFFFF00
+    assert model.class_time == [0xFFFF00] * dm.CLASSES
+    run(model, 8 * 0x200)
+    assert model.read_register(dm.REG_NOW) == 0x000100
+    assert model.class_time == [0x000100] * dm.CLASSES
+    send(model, 0, 1, 3, 0, 0)
+    model.run_until_idle()
+    assert model.issued[0].descriptors[0].deadline == 0x000100 + dm.DEFAULT_BUDGET
 
 
 def test_class_time_stops_and_catches_up():
@@ -152,6 +190,58 @@ def test_margin_larger_than_budget_closes_at_once():
     send(model, 0, 3, 0, 5, 9)
     run(model, 4)
     assert model.status["batches_closed_deadline"] == 1
+
+
+def test_join_made_due_can_take_the_next_arrival():
+    model = new_model()
+    model.write_register(dm.REG_BUDGET_BASE + (1 << 2 | 0), 4000)
+    model.write_register(dm.REG_BUDGET_BASE + (2 << 2 | 0), 4)
+    send(model, 0, 1, 0, 5, 9)
+    run(model, 2)
+    assert model.slots[0].state == dm.OPEN
+    send(model, 1, 2, 0, 5, 9)
+    send(model, 2, 1, 0, 5, 9)
+    send(model, 3, 1, 0, 5, 9)
+    model.run_until_idle()
+    assert sorted(issued_tags(model)) == [[0, 1, 2], [3]]
+    assert model.issued[0].reason == "deadline"
+
+
+def test_arrival_waits_for_a_free_slot_even_when_it_would_join():
+    model = new_model(open_slots=16)
+    model.write_register(dm.REG_MAX_BATCH, 1)
+    single_engine(model, limit=1)
+    tag = 0
+    while model.free_records or sum(slot.state == dm.CLOSING for slot in model.slots) < 2:
+        send(model, tag, 0, 0, 1, tag)
+        tag += 1
+    model.write_register(dm.REG_MAX_BATCH, 8)
+    while any(slot.state == dm.FREE for slot in model.slots):
+        send(model, tag, 0, 0, 1, tag)
+        tag += 1
+    slot = next(slot for slot in model.slots if slot.state == dm.OPEN)
+    count = slot.count
+    cls, algorithm, dictionary = slot.key
+    assert model.send(make_cases.beat0_of(tag, 0, cls, algorithm, dictionary), make_cases.beat1_of(tag))
+    run(model, 4, credits=False)
+    assert slot.state == dm.OPEN and slot.count == count
+    assert model.arrival is not None and model.waited_windows > 0
+    model.run_until_idle()
+    issued = sorted(member for batch in issued_tags(model) for member in batch)
+    assert issued == list(range(tag + 1))
+
+
+def test_eviction_marks_the_lowest_open_slot():
+    model = new_model(open_slots=16)
+    for tag in range(16 - dm.EVICT_RESERVE):
+        send(model, tag, 0, 0, 1, tag)
+    assert [slot.state for slot in model.slots].count(dm.FREE) == dm.EVICT_RESERVE
+    beat0 = make_cases.beat0_of(50, 0, 0, 1, 50)
+    assert model.send(beat0, make_cases.beat1_of(50))
+    model.step()
+    evicted = [position for position, slot in enumerate(model.slots)
+               if slot.state == dm.CLOSING and slot.reason == "evict"]
+    assert evicted == [0]
 
 
 def test_all_slots_due_in_one_tick_close_one_per_window():
@@ -441,6 +531,20 @@ def test_framing_rules():
     model.run_until_idle()
     assert issued_tags(model) == [[2]]
     assert model.issued[0].descriptors[0].beat1 == make_cases.beat1_of(2)
+
+
+def test_framing_errors_take_no_descriptor_index():
+    model = new_model()
+    free = len(model.free_descriptors)
+    assert model.beat(make_cases.beat1_of(0), True)
+    for tag in range(5):
+        assert model.beat(make_cases.beat0_of(tag, 0, 0, 0, tag), False)
+    assert model.status["framing_errors"] == 5
+    assert len(model.free_descriptors) == free
+    assert model.beat(make_cases.beat1_of(4), True)
+    assert len(model.free_descriptors) == free - 1
+    model.run_until_idle()
+    assert issued_tags(model) == [[4]]
 
 
 def test_clk_reset_drops_everything_and_restores_defaults():

@@ -307,6 +307,8 @@ module issue_unit
 
   localparam int LAST = STORE_LATENCY - 1;
 
+  // Engine, class and beat are forced low between beats, because their tag
+  // stages have no reset and are unknown after reset until the first batch.
   always_ff @(posedge clk) begin
     if (rst) begin
       iss_valid     <= 1'b0;
@@ -318,10 +320,10 @@ module issue_unit
       ev_issued     <= 1'b0;
     end else begin
       iss_valid     <= tag_valid[LAST];
-      iss_engine    <= tag_engine[LAST];
-      iss_beat      <= tag_beat[LAST];
+      iss_engine    <= tag_valid[LAST] ? tag_engine[LAST] : '0;
+      iss_beat      <= tag_valid[LAST] & tag_beat[LAST];
       iss_batch_end <= tag_valid[LAST] & tag_end[LAST];
-      iss_class     <= tag_class[LAST];
+      iss_class     <= tag_valid[LAST] ? tag_class[LAST] : '0;
       iss_deadline  <= tag_deadline[LAST];
       ev_issued     <= tag_valid[LAST] & tag_beat[LAST];
     end

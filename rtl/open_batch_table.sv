@@ -59,12 +59,15 @@ module open_batch_table
   // Eviction reserve
   // An arrival that opens a slot in cycle t lowers the free count seen in
   // t+1. The eviction marked in t+1 is CLOSING in t+2, is granted in t+2, or
-  // in t+3 when the grant pacing has just granted another slot, and is FREE
-  // in t+4 at the latest. Two more arrivals open in that time at one every
-  // two cycles, and a registered arr_ready needs a free slot for the
-  // arrival in the table and for the one being accepted (free count of 2
-  // at least). Steady state with a new key every two cycles settles at
-  // EVICT_RESERVE - 1 free slots, so the reserve is 3.
+  // in t+3 when the grant pacing or the record port's write cycle holds it,
+  // and is FREE in t+4 at the latest. The next eviction is marked in the
+  // cycle after each grant, so evictions keep pace with one new key every
+  // two cycles. The free count then settles at EVICT_RESERVE - 1, and at
+  // EVICT_RESERVE - 2 in the cycle after an accept when grants and openings
+  // fall in opposite cycles, where no arrival can follow. A registered
+  // arr_ready needs two free slots in any cycle that can precede an accept,
+  // one for the arrival in the table and one for the arrival being
+  // accepted, so the reserve is 3.
 
   initial begin
     assert (OPEN_SLOTS >= 16 && OPEN_SLOTS <= 80)
@@ -219,10 +222,34 @@ module open_batch_table
   // Eviction
   // ==========================================================================
 
-  logic evict_go;
+  // The victim is the first OPEN slot from a pointer that moves past each
+  // victim. An arrival opens the lowest-index FREE slot, which is usually
+  // the slot just evicted, so a fixed lowest-index choice would evict that
+  // new one-member batch again at once and fill the records with batches
+  // of one.
+  logic                  evict_go;
+  logic [OPEN_SLOTS-1:0] evict_above;
+  logic [OPEN_SLOTS-1:0] open_above;
+  logic [OPEN_SLOTS-1:0] reach_above;
+  logic [OPEN_SLOTS-1:0] reach_open;
+  logic                  use_above;
+  logic [OPEN_SLOTS-1:0] victim;
+
+  assign open_above  = slot_open & evict_above;
+  assign reach_above = prefix_or(open_above);
+  assign reach_open  = prefix_or(slot_open);
+  assign use_above   = reach_above[OPEN_SLOTS-1];
+  assign victim      = use_above ? (open_above & ~(reach_above << 1)) : (slot_open & ~(reach_open << 1));
 
   assign evict_go = (free_count < FREE_W'(EVICT_RESERVE)) & ~|slot_evicted;
-  assign evict    = evict_go ? (slot_open & ~(prefix_or(slot_open) << 1)) : '0;
+  assign evict    = evict_go ? victim : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      evict_above <= '1;
+    else if (evict_go && reach_open[OPEN_SLOTS-1])
+      evict_above <= use_above ? (reach_above << 1) : (reach_open << 1);
+  end
 
   // ==========================================================================
   // Link append

@@ -12,7 +12,7 @@ VERILATOR_FLAGS := --binary --timing --assert -j 4 --threads 1 -Wno-fatal -Wno-l
 # Each run must print the closing line with no failure
 CHECK := grep -q '^1 passed, 0 failed$$'
 
-.PHONY: all link issue smoke clean
+.PHONY: all link issue issue_x smoke clean
 
 all: link issue smoke
 
@@ -44,6 +44,16 @@ issue: $(BUILD)/issue/iu_tb
 	$< +seed=$(SEED) +size=0 +batches=150 +hold=4000 +credit=0 +max_rate=2.0 | tee -a $(BUILD)/issue.log | $(CHECK)
 	$< +seed=$(SEED) +busy=30 | tee -a $(BUILD)/issue.log | $(CHECK)
 	$< +seed=$(SEED) +busy=20 +size=1 +batches=400 +hold=2500 +credit=0 | tee -a $(BUILD)/issue.log | $(CHECK)
+
+# Unknowns after reset show only in four-state simulation. SIM_RUN names
+# the simulator's wrapper in tools/, called as SIM_RUN FILELIST TOP SEED.
+issue_x:
+	@test -n "$(SIM_RUN)" || { echo "issue_x: SIM_RUN is not set"; exit 1; }
+	mkdir -p $(BUILD)/issue_x
+	sed 's|^\.\./\.\./\.\./|$(abspath $(HERE)../../..)/|; s|^issue_unit_tb|$(HERE)issue_unit_tb|' \
+	  $(HERE)issue_unit.f > $(BUILD)/issue_x/files.f
+	cd $(BUILD)/issue_x && $(SIM_RUN) files.f issue_unit_tb $(SEED) +seed=$(SEED) +batches=60 \
+	  | tee $(BUILD)/issue_x.log | $(CHECK)
 
 smoke: $(BUILD)/smoke/smoke_tb
 	$< +verilator+seed+$(SEED) +verilator+rand+reset+2 | tee $(BUILD)/smoke.log | $(CHECK)

@@ -379,6 +379,8 @@ module issue_unit_tb;
       out_member = 0;
       out_beat = 1'b0;
     end else begin
+      if ($isunknown({iss_valid, iss_engine, iss_beat, iss_batch_end, iss_class, ev_issued, ev_no_engine}))
+        fail($sformatf("control output unknown after reset: %b %b %b %b %b %b %b", iss_valid, iss_engine, iss_beat, iss_batch_end, iss_class, ev_issued, ev_no_engine));
       if (ev_no_engine)
         no_engine_seen++;
       if (iss_valid) begin

@@ -137,6 +137,9 @@ module tb;
   logic [TIME_W-1:0]  set_value;
   bit  burst;             // an offer in every cycle
   bit  offer_free;
+  bit  ready_alternate;   // closes taken in even cycles only, as at the record macro
+  int  record_limit;      // records held by closed batches, 0 for no limit
+  bit  issue_hold;        // closed batches wait, as with credits withheld
 
   // ==========================================================================
   // Scoreboard
@@ -174,6 +177,20 @@ module tb;
 
   // DR-3 observation
   int     most_closing;
+
+  // arrivals refused while measuring
+  int     refused;
+
+  // closed batches waiting for issue, per class
+  typedef struct {
+    logic [TIME_W-1:0] deadline;
+    int                count;
+  } held_batch_t;
+
+  held_batch_t class_queue [CLASSES][$];
+  int     records_used;
+  int     issue_left;
+  int     most_records;
 
   task automatic fail(input string text);
     errors++;
@@ -330,6 +347,8 @@ module tb;
 
       // accepted arrival
       offer_free = !arr_valid;
+      if (measuring && arr_valid && !arr_ready)
+        refused++;
       if (arr_valid && arr_ready) begin
         d_state[arr_desc] = ACCEPTED;
         d_key[arr_desc]      = arr_key;
@@ -372,10 +391,41 @@ module tb;
         end
       end
 
+      // issue model: class 0 first, earliest deadline within a class, one
+      // descriptor every two cycles, the record freed when its batch starts
+      if (record_limit > 0) begin
+        if (cls_valid && cls_ready) begin
+          held_batch_t batch;
+          batch.deadline = cls_deadline;
+          batch.count    = int'(cls_count);
+          class_queue[cls_class].push_back(batch);
+          records_used++;
+          if (records_used > most_records)
+            most_records = records_used;
+        end
+        if (issue_left > 0)
+          issue_left--;
+        if (issue_left == 0 && !issue_hold) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            if (class_queue[c].size() > 0) begin
+              int first;
+              first = 0;
+              for (int i = 1; i < class_queue[c].size(); i++)
+                if ($signed(class_queue[c][i].deadline - class_queue[c][first].deadline) < 0)
+                  first = i;
+              issue_left = 2 * class_queue[c][first].count;
+              class_queue[c].delete(first);
+              records_used--;
+              break;
+            end
+          end
+        end
+      end
+
       // consumer
-      cls_ready <= ($urandom_range(99) < ready_pct);
+      cls_ready <= ($urandom_range(99) < ready_pct) && !(ready_alternate && cycle % 2 == 0);
       for (int c = 0; c < CLASSES; c++)
-        close_ok[c] <= ($urandom_range(99) < close_ok_pct);
+        close_ok[c] <= ($urandom_range(99) < close_ok_pct) && (record_limit == 0 || records_used < record_limit);
 
       // time and configuration
       // every change of class time is made here, to avoid racing the phases
@@ -479,6 +529,8 @@ module tb;
   task automatic throughput(input string name);
     real cycles_per_arrival;
     measuring = 1'b0;
+    if (refused != 0)
+      fail($sformatf("%s: %0d arrivals refused", name, refused));
     if (window_count < 2) begin
       fail($sformatf("%s: no throughput window", name));
       return;
@@ -490,8 +542,19 @@ module tb;
     window_count = 0;
   endtask
 
+  task automatic check_refused(input string name);
+    measuring = 1'b0;
+    $display("%s: %0d arrivals, %0d refused", name, window_count, refused);
+    if (window_count < 100)
+      fail($sformatf("%s: only %0d arrivals", name, window_count));
+    if (refused != 0)
+      fail($sformatf("%s: %0d arrivals refused", name, refused));
+    window_count = 0;
+  endtask
+
   task automatic start_window();
     window_count = 0;
+    refused      = 0;
     measuring    = 1'b1;
   endtask
 
@@ -504,6 +567,13 @@ module tb;
     in_flight      = 0;
     unique_key     = 0;
     most_closing   = 0;
+    refused        = 0;
+    records_used   = 0;
+    issue_left     = 0;
+    most_records   = 0;
+    ready_alternate = 1'b0;
+    record_limit   = 0;
+    issue_hold     = 1'b0;
     closed_batches = 0;
     closed_members = 0;
     window_count   = 0;
@@ -616,7 +686,42 @@ module tb;
     start_window();
     run_cycles(8000);
     throughput("new keys");
+
+    // Closes taken in even cycles only, offers in either phase
+    $display("phase: new keys, closes in even cycles (cycle %0d)", cycle);
+    ready_alternate = 1'b1;
+    start_window();
+    run_cycles(8000);
+    throughput("new keys, even closes");
+    gap_max = 1;
+    start_window();
+    run_cycles(8000);
+    check_refused("new keys, offer jitter");
+    gap_max = 0;
     drain();
+
+    // More groups than slots, records bounded as in the batch order, a
+    // backlog of closed batches held and then issued by class priority
+    $display("phase: more groups than slots, bounded records (cycle %0d)", cycle);
+    key_base     = 2000;
+    key_pool     = OPEN_SLOTS + OPEN_SLOTS / 2;
+    budget_min   = 40;
+    budget_max   = 230;
+    record_limit = 256;
+    issue_hold   = 1'b1;
+    offering     = 1'b1;
+    run_cycles(1000);
+    issue_hold   = 1'b0;
+    run_cycles(300);
+    start_window();
+    run_cycles(8000);
+    throughput("bounded records");
+    $display("bounded records: at most %0d records held", most_records);
+    drain();
+    while (records_used > 0)
+      @(posedge clk);
+    record_limit    = 0;
+    ready_alternate = 1'b0;
 
     // All open slots due in one tick
     $display("phase: every slot due at once (cycle %0d)", cycle);

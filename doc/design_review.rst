@@ -154,7 +154,7 @@ architecture and are kept in the same form. Bench runs are named by their
        misses makes every new key wait for the grant, so one descriptor is
        taken every four cycles.
      - serious
-     - The lowest-index OPEN slot is evicted ahead of need, while fewer
+     - An OPEN slot, taken in rotation, is evicted ahead of need while fewer
        than 3 slots are FREE and no evicted slot is still CLOSING. The
        reserve is derived in the specification, section 6.3.
      - obt unit test in ``tests/unit/obt``, ``test=workload`` (more groups
@@ -246,7 +246,7 @@ design, as listed below.
   engines and the fetch unit reset together with the block.
 * R2-5 was fixed by holding budgets below 2^22 ticks and by a class time
   for each class that stops while its front is nearly 2^22 ticks overdue.
-* R2-6 was fixed by evicting the lowest-index OPEN batch ahead of need
+* R2-6 was fixed by evicting an OPEN batch, in rotation, ahead of need
   while fewer than 3 slots are FREE.
 
 3 Not adopted

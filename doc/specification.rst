@@ -695,7 +695,13 @@ would wait for the marking, the grant and the release, and the rate would
 fall to one descriptor every three or four cycles. A batch is therefore
 evicted ahead of need. In each cycle in which the count of FREE slots is
 below the reserve R (``EVICT_RESERVE``) and no evicted slot is still
-CLOSING, the lowest-index OPEN slot is marked CLOSING.
+CLOSING, one OPEN slot is marked CLOSING. The victim is the first OPEN slot
+after the previous victim, in rotation. An arrival opens the lowest-index
+FREE slot, which is usually the one just released, so a fixed lowest-index
+victim would evict the batch that the last arrival had just opened. The
+closed batches would then be batches of one, and at 16 slots their backlog
+held all 256 records and stopped the ingress. With the rotating victim the
+workload holds at most 223 of the records.
 
 R is sized from the loop below, in which an arrival with a new key opens a
 slot in cycle ``t`` and new keys keep arriving every two cycles.
@@ -708,7 +714,7 @@ slot in cycle ``t`` and new keys keep arriving every two cycles.
      - Cycle
    * - Arrival opens a slot
      - t
-   * - Lowered free count seen, lowest OPEN slot marked
+   * - Lowered free count seen, next OPEN slot in rotation marked
      - t + 1
    * - Marked slot CLOSING and requesting
      - t + 2
@@ -720,9 +726,14 @@ slot in cycle ``t`` and new keys keep arriving every two cycles.
 The derivation follows from the loop.
 
 #. One eviction completes every two cycles, which is the arrival rate, so
-   the free count does not drift once the loop runs.
+   the free count does not drift once the loop runs. The next eviction is
+   marked in the cycle after each grant, and a grant can be held a cycle by
+   the grant pacing or by the record port's write cycle.
 #. Two more arrivals open slots while one eviction goes round the loop, so
-   the free count in steady state settles at R - 1.
+   the free count in steady state settles at R - 1. When grants and
+   openings fall in cycles of opposite parity, it alternates between R - 1
+   and R - 2, and the lower value comes only in the cycle after an accept,
+   in which no arrival can follow at one arrival every two cycles.
 #. ``arr_ready`` is a flop (section 4.2), so the table needs a FREE slot
    for the arrival in the match and one for the arrival being accepted,
    which needs R - 1 >= 2.

@@ -228,6 +228,7 @@ class Dispatcher:
         self.link = {}
         self.records = {}
         self.slots = [Slot() for _ in range(self.open_slots)]
+        self.last_victim = self.open_slots - 1
         self.orders = [ClassOrder() for _ in range(CLASSES)]
         self.arbiter_pointer = 0
         self.close_count = 0
@@ -575,9 +576,12 @@ class Dispatcher:
                       if slot.state == CLOSING and slot.reason == "evict")
         if free >= self.evict_reserve or pending:
             return
-        for slot in self.slots:
-            if slot.state == OPEN:
-                self._mark(slot, "evict")
+        # The victim rotates, so a slot that was just reopened goes last.
+        for step in range(1, self.open_slots + 1):
+            position = (self.last_victim + step) % self.open_slots
+            if self.slots[position].state == OPEN:
+                self._mark(self.slots[position], "evict")
+                self.last_victim = position
                 return
 
     def _apply_credits(self):

@@ -231,7 +231,12 @@ def test_arrival_waits_for_a_free_slot_even_when_it_would_join():
     assert issued == list(range(tag + 1))
 
 
-def test_eviction_marks_the_lowest_open_slot():
+def evicted_slots(model):
+    return [position for position, slot in enumerate(model.slots)
+            if slot.state == dm.CLOSING and slot.reason == "evict"]
+
+
+def test_eviction_victim_rotates():
     model = new_model(open_slots=16)
     for tag in range(16 - dm.EVICT_RESERVE):
         send(model, tag, 0, 0, 1, tag)
@@ -239,9 +244,17 @@ def test_eviction_marks_the_lowest_open_slot():
     beat0 = make_cases.beat0_of(50, 0, 0, 1, 50)
     assert model.send(beat0, make_cases.beat1_of(50))
     model.step()
-    evicted = [position for position, slot in enumerate(model.slots)
-               if slot.state == dm.CLOSING and slot.reason == "evict"]
-    assert evicted == [0]
+    assert evicted_slots(model) == [0]
+    victims = [0]
+    for tag in range(51, 56):
+        for _ in range(8):
+            model.step()
+            for position in evicted_slots(model):
+                if position not in victims:
+                    victims.append(position)
+        beat0 = make_cases.beat0_of(tag, 0, 0, 1, tag)
+        assert model.send(beat0, make_cases.beat1_of(tag))
+    assert victims[:4] == [0, 1, 2, 3]
 
 
 def test_all_slots_due_in_one_tick_close_one_per_window():

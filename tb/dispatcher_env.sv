@@ -666,7 +666,13 @@ module dispatcher_env
       set_margins(16);
       ring_flush();
     end
-    if (sb.held() > 0) sb.fail("lost", $sformatf("%s: %0d accepted descriptors never issued", label, sb.held()));
+    if (sb.held() > 0) begin
+      sb.fail("lost", $sformatf("%s: %0d accepted descriptors never issued", label, sb.held()));
+      foreach (sb.descs[s])
+        if (sb.descs[s].state == D_ACCEPTED)
+          $display("ERROR lost: descriptor %0d (tenant %0d class %0d, beat 1 at cycle %0d) still held",
+                   s, sb.descs[s].tenant, sb.descs[s].cls, sb.descs[s].t_b1);
+    end
   endtask
 
   task automatic measure(string label, int t0, int t1, bit figure, bit check_issue);
@@ -857,6 +863,42 @@ module dispatcher_env
       drain("after reset");
       check_counters($sformatf("after reset %0d", round));
     end
+
+    // rst_n with one class heap full, then that heap filled and drained
+    // again, so that no node count survives the reset
+    ring_write(REG_MAX_BATCH, 1);
+    ring_flush();
+    tenants = '{1};
+    make_keys(6, 4'b0010, 16'h4800);
+    for (int fill = 0; fill < 2; fill++) begin
+      int t0;
+      set_credits(CREDIT_HOLD);
+      t0 = cyc;
+      ingress_stall_max = 0;
+      fork
+        forever stream(1, 0);
+        while (ingress_stall_max < 200 && cyc - t0 < 8000) @(posedge clk);
+      join_any
+      disable fork;
+      $display("SUMMARY %s: class heap filled, %0d descriptors held", test, sb.held());
+      if (ingress_stall_max < 200) sb.fail("stall", "ingress never stalled with one class and every credit withheld");
+      if (fill == 1) break;
+      #(period_ns * 0.4) rst_n = 0;
+      cycles(SYNC_CYCLES + 1);
+      src_q.delete();
+      ring_q.delete();
+      credit_noise = 1;
+      cycles(40);
+      #(period_ns * 0.6) rst_n = 1;
+      cycles(SWEEP_CYCLES - 8);
+      credit_noise = 0;
+      wait_ready();
+      ring_write(REG_MAX_BATCH, 1);
+      ring_flush();
+    end
+    set_credits(CREDIT_PROMPT);
+    drain("full heap after reset", 12000);
+    check_counters("full heap after reset");
   endtask
 
   // ring_rst_n alone in mid-traffic with frames in flight
@@ -979,6 +1021,7 @@ module dispatcher_env
     make_keys(20, 4'b1111, 16'h8000);
     set_credits(CREDIT_RANDOM);
     credit_pct = 60;
+    ring_ready_pct = 60;
     fork
       stream(3000, 0);
       begin
@@ -997,7 +1040,7 @@ module dispatcher_env
 
         // read-only, unmapped and out-of-field accesses
         ring_write(REG_STATUS_BASE + 0, 32'h1234_5678);
-        ring_write(REG_STATUS_BASE + 7, 32'h00ff_ffff);
+        ring_write(REG_STATUS_BASE + 6, 32'h00ff_ffff);
         void'(ring_post(0, 16'h0111, 32'hdead_beef, RK_RAW));
         void'(ring_post(1, 16'h0117, 32'hcafe_f00d, RK_RAW));
         void'(ring_post(0, 16'h0125, 0, RK_RAW));
@@ -1010,6 +1053,7 @@ module dispatcher_env
         ring_flush();
       end
     join
+    ring_ready_pct = 100;
     set_credits(CREDIT_PROMPT);
     drain("tables");
     check_counters("tables");
@@ -1107,11 +1151,14 @@ module dispatcher_env
         push_key(k, tenant);
       end
       begin
-        cycles(800);
+        cycles(2500);
         set_credits(CREDIT_PROMPT);
       end
     join
     check_now("budgets");
+    // far batches left short by the long credit hold close by size
+    ring_write(REG_MAX_BATCH, 1);
+    ring_flush();
     drain("budgets");
     check_counters("budgets");
     $display("SUMMARY %s: the time base wraps after 2^24 ticks, beyond a run; budgets 0 and 2^22-1 checked", test);

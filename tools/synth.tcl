@@ -65,7 +65,7 @@ read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------
 # Results

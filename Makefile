@@ -29,7 +29,14 @@ FLOW_DIR       := $(RUN)/flow
 LOGS           := $(RUN)/logs
 NETLIST        := $(SYNTH_DIR)/$(DESIGN).v
 PLACED         := $(FLOW_DIR)/6_placed.def
-PICTURE_FILE   := $(RUN)/reports/layout.png
+ROUTED         := $(FLOW_DIR)/9_routed.def
+FINAL_DIR      := $(RUN)/final
+FINAL_DEF      := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS      := $(FINAL_DIR)/$(DESIGN).gds
+VIEWS_DIR      := $(RUN)/views
+PICTURE_FILE   := $(BUILD)/$(DESIGN)_layout.png
+POWER_SOURCES  := signoff/power_sources.toml
+PENDING        := signoff/pending
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 include tools/tools.mk
@@ -41,8 +48,9 @@ FLOW_COMMON    := flow/common.tcl flow/settings.tcl constraints/func.sdc constra
 STAMP           = python3 flow/stamp.py
 FLOORPLAN_LEFS := $(foreach lef,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef),--lef $(lef))
 
-.PHONY: all cells synth floorplan pdn place picture check-cells check-cells-cases check-floorplan \
-        check-floorplan-cases early test clean FORCE
+.PHONY: all cells synth floorplan pdn place cts global-route route eco final views picture \
+        power-sources check-cells check-cells-cases check-floorplan check-floorplan-cases \
+        check-route check-route-cases early test signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -96,12 +104,60 @@ $(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.def))
 $(eval $(call stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.def))
 $(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.def))
 $(eval $(call stage,6_placed,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.def))
+$(eval $(call stage,7_cts,flow/clock_tree.tcl,$(FLOW_DIR)/6_placed.def))
+$(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.def))
+$(eval $(call stage,9_routed,flow/detail_route.tcl,$(FLOW_DIR)/8_global_route.def))
+$(eval $(call stage,10_eco,flow/eco.tcl,$(FLOW_DIR)/9_routed.def))
+
+cts: $(FLOW_DIR)/7_cts.def
+global-route: $(FLOW_DIR)/8_global_route.def
+route: $(ROUTED)
+eco: $(FLOW_DIR)/10_eco.def
+
+# ----------------------------------------------------------------------------
+# Finishing and hand-off views
+# ----------------------------------------------------------------------------
+
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/final.stamp: $(FLOW_DIR)/10_eco.def FORCE
+	@$(STAMP) $@ flow/finish.tcl $(FLOW_DIR)/10_eco.def $(FLOW_COMMON)
+
+$(FINAL_DEF): $(FINAL_DIR)/final.stamp
+	@mkdir -p $(FINAL_DIR) $(LOGS)
+	$(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl > $(LOGS)/11_finish.log 2>&1
+
+# Cell layouts from the kit; the macros have none, so they stay empty cells.
+GDS_CELLS      := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS       := $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	klayout -zz -rd design=$(FINAL_DEF) -rd gds=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='(fakeram|fakeregfile).*' \
+	  -r flow/gds_merge.py > $(LOGS)/12_gds.log 2>&1
+
+views: $(VIEWS_DIR)/$(DESIGN)_fast.lib
+
+$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FINAL_GDS) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(LAYOUT) flow/views.tcl \
+	  > $(LOGS)/13_views_slow.log 2>&1
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+
+$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+	$(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(LAYOUT) flow/views.tcl \
+	  > $(LOGS)/13_views_fast.log 2>&1
+
+power-sources: $(POWER_SOURCES)
+
+$(POWER_SOURCES): $(FINAL_DEF) flow/power_sources.py
+	python3 flow/power_sources.py --def $(FINAL_DEF) --lef $(PLATFORM)/lef/fakeregfile_64x64.lef --out $@
 
 picture: $(PICTURE_FILE)
 
-$(PICTURE_FILE): $(PLACED) flow/picture.tcl
-	@mkdir -p $(RUN)/reports
-	$(FLOW_ENV) PICTURE_DEF=$(PLACED) PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+$(PICTURE_FILE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -131,6 +187,20 @@ check-floorplan-cases: $(PLACED)
 	  echo "check_floorplan passed settings with signals on M8"; exit 1; fi
 	@grep -h 'FAIL: flow settings' $(LOGS)/settings_signals_m8.log
 
+# Figures of the routed design as the ECO leaves it
+check-route: $(FLOW_DIR)/10_eco.def
+	python3 scripts/check_route.py --reports $(RUN)/reports --stage 10_eco --log $(LOGS)/10_eco.log \
+	  --pending $(PENDING)
+
+# The route check must refuse reports with a router marker, a setup miss,
+# unconstrained ends and a constraint that matches nothing.
+check-route-cases:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/check_route.py --reports tests/cases/route_reports_bad \
+	  --log tests/cases/route_reports_bad/9_routed.log --pending /dev/null > $(LOGS)/route_reports_bad.log; then \
+	  echo "check_route passed reports with violations"; exit 1; fi
+	@grep -h '^FAIL' $(LOGS)/route_reports_bad.log
+
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
@@ -140,8 +210,20 @@ test:
 	$(MAKE) place
 	$(MAKE) check-cells-cases check-cells check-floorplan-cases check-floorplan
 	$(MAKE) early
+	$(MAKE) eco
+	$(MAKE) check-route-cases check-route
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks. Outside CI.
+signoff:
+	rm -rf $(RUN) $(CELLS)
+	$(MAKE) final views picture power-sources
+	$(MAKE) check-cells check-floorplan check-route
+	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
+	  $(foreach macro,$(MACROS),--macro $(macro)) $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG)
 
 clean:
-	rm -rf $(RUN) $(CELLS)
+	rm -rf $(RUN) $(CELLS) $(PICTURE_FILE)
 
 FORCE:

@@ -7,6 +7,33 @@ source flow/common.tcl
 read_checkpoint $run_dir/5_scan_stitch.def
 
 set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# An input that meets logic gets a buffer at its pin, as sign-off asks of
+# every switching port. Inputs that go straight into flops or clock gates
+# need none, and scan_en gets a tree of its own at the clock tree stage.
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] eq "scan_en"} continue
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(SDFH|DFF|ICG|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "detail_place: buffer behind [get_full_name $port]"
+  }
+}
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -24,7 +51,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 set reports $::env(REPORTS)
-set block   [ord::get_db_block]
 
 report_worst_slack -max
 report_tns

@@ -90,7 +90,11 @@ set core_x      $m
 set core_y      $m
 set core_top    [expr {$m + $core_height}]
 set south_y     $core_y
-set north_y     [expr {$core_top - $store_height}]
+# place_macro puts the M4 pins on their tracks, which can lift a macro by
+# up to one track pitch, so the north row hangs that much below the top.
+set m4_pitch    [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+set north_top   [expr {$core_top - $m4_pitch}]
+set north_y     [expr {$north_top - $store_height}]
 set heap_step   [expr {ceil($heap_height / 0.27) * 0.27}]
 
 proc snap_up {x} {
@@ -100,16 +104,17 @@ proc snap_up {x} {
 
 # Left edges along a macro row, west to east: four store pairs facing
 # their channels, then the heap column pair. Each edge is put on the site
-# grid after the one before, so that neighbours never overlap.
+# grid after the one before, and macros back to back keep a gap, so that
+# the supply pins of neighbours keep their M4 spacing.
 proc row_edges {start} {
-  global store_width store_channel heap_width heap_channel
+  global store_width store_channel heap_width heap_channel macro_gap
   set edges {}
   set cursor $start
   for {set pair 0} {$pair < 4} {incr pair} {
     set low  [snap_up $cursor]
     set high [snap_up [expr {$low + $store_width + $store_channel}]]
     lappend edges $low $high
-    set cursor [expr {$high + $store_width}]
+    set cursor [expr {$high + $store_width + $macro_gap}]
   }
   set west [snap_up $cursor]
   set east [snap_up [expr {$west + $heap_width + $heap_channel}]]
@@ -131,8 +136,12 @@ if {$west_zone < $budget_width + $least_strip} {
 # with MY (left) and R0 (right); the north row is flipped in y (R180, MX) so
 # that its pins sit near the middle band too.
 proc place_facing {inst x y side row} {
+  global block
   set orient [dict get {south,west MY south,east R0 north,west R180 north,east MX} $row,$side]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  if {[[$inst getBBox] yMax] > [[$block getCoreArea] yMax]} {
+    error "floorplan: [$inst getName] stands past the core's top edge"
+  }
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] placed_x placed_y
   puts [format "macro %-48s %-5s %8.3f %8.3f" [$inst getName] $orient [microns $placed_x] [microns $placed_y]]
@@ -178,7 +187,7 @@ foreach inst [$block getInsts] {
       if {$row eq "south"} {
         set y [expr {$south_y + (2 - $step) * $heap_step}]
       } else {
-        set y [expr {$core_top - $heap_height - (2 - $step) * $heap_step}]
+        set y [expr {$north_top - $heap_height - (2 - $step) * $heap_step}]
       }
       place_facing $inst $x $y $side $row
     }
@@ -188,7 +197,7 @@ foreach inst [$block getInsts] {
       regexp {\[(\d+)\\?\]} $name -> bank
       set centre [lindex $edges [expr {4 * ($bank / 2) + 2}]]
       set x      [snap_up [expr {$centre - $link_width - $link_channel / 2.0}]]
-      set y      [expr {$south_y + $store_height}]
+      set y      [expr {$south_y + $store_height + $macro_gap_y}]
       if {$bank % 2 == 0} {
         place_facing $inst $x $y west south
       } else {
@@ -199,7 +208,7 @@ foreach inst [$block getInsts] {
       # Record store on the backs of store bank 3 and heap column west,
       # pins east towards the issue logic
       set x [expr {[lindex $edges 7] + $store_width - $record_width}]
-      set y [expr {$south_y + max($store_height, 2.0 * $heap_step + $heap_height)}]
+      set y [expr {$south_y + max($store_height, 2.0 * $heap_step + $heap_height) + $macro_gap_y}]
       place_facing $inst $x $y west south
     }
     fakeram7_256x32 {
@@ -267,9 +276,14 @@ set ring     [concat {ring_clk ring_rst_n ring_in_valid ring_in_ready} [bus ring
                 {ring_out_valid ring_out_ready} [bus ring_out_data 64] {scan_in[16] scan_out[16]}]
 spread $ring $south_layer south $pin_corner_gap [expr {$core_x + $west_zone - $least_strip}]
 
+# scan_en east of the ring pins. Its bound to the ring_clk flops is one clk
+# period from a pin that the budget puts half a period late, which leaves
+# no time for a trunk across the die. The clk flops have half a period.
+spread {scan_en} $south_layer south [expr {$core_x + $west_zone - $least_strip}] [expr {$core_x + $west_zone}]
+
 # clk and rst_n at the mouth of the channel of store pair 2, the middle of
-# the row, with scan_en beside them
-spread {rst_n clk scan_en} $south_layer south [expr {[lindex $edges 4] + $store_width}] [lindex $edges 5]
+# the row
+spread {rst_n clk} $south_layer south [expr {[lindex $edges 4] + $store_width}] [lindex $edges 5]
 
 # Scan chains of clk over the other channel mouths and the east strip, in
 # chain order from west to east

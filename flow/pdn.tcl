@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

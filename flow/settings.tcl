@@ -27,9 +27,12 @@ set east_strip         18.0
 set least_strip        15.0
 
 # Channels hold at least 15 um of rows, because ASAP7 rows under 14 um get
-# no taps. Rows run up to the macro edges, so no halo takes from them.
-set macro_halo_x       0.0
+# no taps. Rows stop one site short of the macro edges, so that the rails
+# keep their spacing to the macros' obstructions.
+set macro_halo_x       0.054
 set macro_halo_y       0.54
+set macro_gap          0.1
+set macro_gap_y        0.27
 set tap_distance       25.0
 
 # Pins
@@ -52,6 +55,9 @@ set m8_pitch           10.8
 set m9_width           1.6
 set m9_pitch           10.8
 
+# Rails stop short of the macros, whose obstructions cover M1 to M4.
+set macro_grid_halo    {0.054 0.108 0.054 0.108}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -60,11 +66,47 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.70
 set port_strip         10.0
+set port_buffer        BUFx4_ASAP7_75t_L
 set setup_margin       0
 set scan_chains_clk    16
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# Corners by the kit's Liberty corner; times in ps
+set timing_corners     {slow SS fast FF}
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     30
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set cts_setup_margin   10
+set scan_root_buffer   BUFx16f_ASAP7_75t_L
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back for pin access on the lower layers. Over the macro
+# rows M6 is the only horizontal signal layer, and the upper layers have
+# no pins, so they keep more of their tracks.
+set route_adjustment   {M2 0.25 M3 0.25 M4 0.25 M5 0.05 M6 0.05 M7 0.05}
+set route_setup_margin 5
+
+# ----------------------------------------------------------------------------
+# ECO and finishing
+# ----------------------------------------------------------------------------
+
+set eco_rounds         3
+set eco_hold_margin    5
+set eco_route_seconds  900
+set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 
-set picture_width      1600
+set picture_width      800

@@ -2,7 +2,7 @@
 # dispatcher.toml : sign-off configuration of the dispatcher block
 # ----------------------------------------------------------------------------
 
-include = "signoff/dispatcher.limits.toml"
+include = ["signoff/dispatcher.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

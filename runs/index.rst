@@ -1,0 +1,75 @@
+====
+Runs
+====
+
+The table lists every run that decided something, with its record. Setup
+figures are at the slow corner, hold is the worse of the slow and fast
+corners, all in ps on the timer's own extraction once routed. Area is the
+standard-cell area without taps and fill, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or state
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `r01 <r01_slot_count.rst>`_
+     - fe7cd62
+     - synthesis
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 12,100
+   * - `r02 <r02_clock_tree.rst>`_
+     - a0c0d65, trial netlist
+     - clock tree
+     - -55.6
+     - -19,468
+     - +10.0
+     -
+     -
+     -
+   * - `r03 <r03_global_route.rst>`_
+     - a0c0d65, trial netlist
+     - global route
+     - -50.4
+     - -18,395
+     - +10.1
+     - 2,996 to 142
+     -
+     -
+   * - `r04 <r04_detailed_route.rst>`_
+     - a0c0d65, trial netlist, rows one site off the macros
+     - detailed route
+     - -27.4
+     - -8,396
+     - -7.6
+     - 176
+     - 12,738 to 0
+     - 14,474 (placed)
+   * - `r05 <r05_scan_enable.rst>`_
+     - a0c0d65, trial netlist, own scan-enable tree
+     - ECO
+     - +0.4
+     - 0
+     - +11.3
+     - 116
+     - 0
+     - 14,724 (placed)
+   * - `r06 <r06_first_full_pass.rst>`_
+     - b10b989
+     - GDS
+     - +12.1
+     - 0
+     - +8.5
+     - 123
+     - 0
+     - 15,537

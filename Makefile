@@ -206,12 +206,14 @@ early: $(PLACED)
 
 test:
 	python3 -m pytest tests/model -q
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) check-cells-cases check-cells check-floorplan-cases check-floorplan
 	$(MAKE) early
 	$(MAKE) eco
 	$(MAKE) check-route-cases check-route
+	$(MAKE) equiv-layout EQUIV_LAYOUT=$(FLOW_DIR)/10_eco.def
+	python3 scripts/scan_shift.py --def $(FLOW_DIR)/10_eco.def --report $(RUN)/reports/scan_chains.txt
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks. Outside CI.
@@ -221,6 +223,9 @@ signoff:
 	$(MAKE) check-cells check-floorplan check-route
 	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
 	  $(foreach macro,$(MACROS),--macro $(macro)) $(FINAL_DEF)
+	$(MAKE) equiv equiv-layout EQUIV_LAYOUT=$(FINAL_DEF)
+	python3 scripts/scan_shift.py --def $(FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
+	python3 scripts/reset_x_check.py rtl $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

@@ -408,11 +408,15 @@ module dispatcher_env
     if (r.kind == RK_WRITE && r.index >= 0) sb.regs.certify(r.index, r.position, r.generation, cyc);
   endfunction
 
+  // Ring outputs are judged only once the ring reset has had its clock edges,
+  // since a netlist may start with any value in its port flops.
+  bit ring_judged = 0;
+
   always @(posedge ring_clk) begin
     ring_req_t r;
 
     // responses
-    if (ring_out_valid && ring_out_ready) begin
+    if (ring_out_valid && ring_out_ready && ring_judged) begin
       if (ring_exp.size() == 0) begin
         sb.fail("ring_stale", $sformatf("cycle %0d: frame %016h on ring_out with no frame outstanding", cyc, ring_out_data));
       end else begin
@@ -588,6 +592,8 @@ module dispatcher_env
     cycles(8);
     $asserton;
     cycles(16);
+    repeat (8) @(posedge ring_clk);
+    ring_judged = 1;
     check_x = 1;
     #(period_ns * 0.3) rst_n = 1;
     ring_rst_n = 1;

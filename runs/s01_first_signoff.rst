@@ -64,7 +64,8 @@ passed the reset in, three ``ring_clk`` edges after the pin falls. The bench
 judged ``ring_out`` from the first cycle. It now judges the ring outputs only
 after the reset has been held for eight ``ring_clk`` cycles, which the
 specification's rule allows (a port's behaviour counts once its reset has
-acted).
+acted). Sign-off's gate-level check then passed all 22 runs on the same
+synthesized and final netlists (commit 87bcafb, ``--only gatesim``, 266 s).
 
 The drop is worst at the level-7 heap macros at the east end of both rows::
 

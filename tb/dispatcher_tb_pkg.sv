@@ -48,7 +48,7 @@ package dispatcher_tb_pkg;
   localparam int R_COUNT    = 286;
 
   // ==========================================================================
-  // Helpers
+  // Utilities
   // ==========================================================================
 
   function automatic int sdiff24(int a, int b);

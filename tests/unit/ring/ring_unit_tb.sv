@@ -350,7 +350,7 @@ module ring_unit_tb;
 
 
   // ==========================================================================
-  // Helpers
+  // Utilities
   // ==========================================================================
 
   task automatic send(input logic write, input logic [15:0] addr, input logic [31:0] data);

@@ -98,6 +98,7 @@ of the whole design; there is no hierarchy whose budgets must add up.
 
 Open items stand in `tb/pending` and `signoff/pending` with their figures.
 Static IR drop and two DRC rules on power-grid shapes are the open layout
-items; the gate-level runs failed only on a bench rule that judged the ring
-outputs before their reset had acted, which is mended and awaits the next
-whole run.
+items. The gate-level runs of S01 failed only on a bench rule that judged the
+ring outputs before their reset had acted; with that mended, sign-off's
+gate-level check passed all 22 runs on the same netlists (commit 87bcafb,
+`--only gatesim`).

@@ -6,6 +6,8 @@ source flow/common.tcl
 
 read_checkpoint $run_dir/1_floorplan.def
 
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
 # ----------------------------------------------------------------------------
 # Supply nets
 # ----------------------------------------------------------------------------
@@ -17,28 +19,67 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M5 straps run over the macros too, where they meet the M4 supply pins.
-# M8 and M9 carry no signals, so their straps are wide.
+# M8 and M9 carry no signals, so their straps are wide and stand little
+# more than the wide-metal spacing apart.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 
-# The deck wants 45 nm between V6 cuts and wider steps between V8 cuts than
-# pdngen's default arrays give.
+# The M5 to M8 stacks are held to a few rows of cuts, because their M6 pads
+# otherwise span the M8 strap and break the deck's 640 nm limit on M6. V6
+# and V7 cuts want 45 nm apart, and V8 cuts wider steps than the default
+# arrays give.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m9_cut_pitch
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_grid_halo
-add_pdn_connect -grid macros -layers {M4 M5}
+# Each macro cell gets M5 straps of its own, in VSS and VDD pairs centred on
+# the macro, so that one pair crosses the middle of the M4 supply pins and
+# none hangs past their ends. Core straps stop at these grids. Their stacks
+# keep four rows, since where a strap ends under M8 the V6 array loses a row
+# that the V7 array keeps, and its end cuts then lack their M7 enclosure.
+proc macro_grid {cell width pitch} {
+  global dbu m5_spacing macro_grid_halo stack_cut_pitch macro_stack_rows
+  set master [[ord::get_db] findMaster $cell]
+  set middle [expr {[$master getWidth] / 2.0 / $dbu}]
+  set reach  [expr {$middle - [pin_inset $master] - $width - $m5_spacing / 2.0}]
+  set side   [expr {int(floor($reach / $pitch))}]
+  set offset [expr {$middle - $side * $pitch - ($width + $m5_spacing) / 2.0}]
+  define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE -halo $macro_grid_halo
+  add_pdn_stripe -grid $cell -layer M5 -width $width -spacing $m5_spacing -pitch $pitch -offset $offset \
+    -number_of_straps [expr {2 * $side + 1}]
+  add_pdn_connect -grid $cell -layers {M4 M5}
+  add_pdn_connect -grid $cell -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $macro_stack_rows
+}
+
+# Distance from the macro's left edge to the start of its M4 supply pins
+proc pin_inset {master} {
+  global dbu
+  set inset [$master getWidth]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set inset [expr {min($inset, [$box xMin])}]
+        }
+      }
+    }
+  }
+  expr {double($inset) / $dbu}
+}
+
+foreach {cell width pitch} $macro_straps {
+  macro_grid $cell $width $pitch
+}
 
 pdngen
 

@@ -90,31 +90,24 @@ def heap_pairs(heaps, size):
 
 
 def pad_centres(die, boxes):
-    """VDD and VSS pads on a 50 um pitch each, one above the other in a column,
-    with a pair centred on every heap column pair."""
+    """VDD and VSS pads alternate along rows 50 um apart, 25 um from each other,
+    and every other row is shifted by one place, so that each rail keeps a
+    50 um pitch. The pair of places nearest the middle of the heap columns
+    straddles it."""
     x_low, y_low, x_high, y_high = die
     half = PAD_SIZE / 2.0
-    anchor_x = sum((box[0] + box[2]) / 2.0 for box in boxes) / len(boxes)
-    south = min(boxes, key=lambda box: box[1])
-    anchor_y = (south[1] + south[3]) / 2.0 - PAD_PITCH / 4.0
-
-    def line(anchor, low, high):
-        first = anchor - PAD_PITCH * int((anchor - low - half) // PAD_PITCH)
-        values = []
-        value = first
-        while value + half <= high:
-            if value - half >= low:
-                values.append(value)
-            value += PAD_PITCH
-        return values
-
-    columns = line(anchor_x, x_low, x_high)
-    rows = line(anchor_y, y_low, y_high - PAD_PITCH / 2.0)
+    step = PAD_PITCH / 2.0
+    anchor_x = sum((box[0] + box[2]) / 2.0 for box in boxes) / len(boxes) - step / 2.0
+    rows = int((y_high - y_low - PAD_SIZE) // PAD_PITCH) + 1
+    first_y = (y_low + y_high) / 2.0 - (rows - 1) * PAD_PITCH / 2.0
+    low_place = -int((anchor_x - x_low - half) // step)
+    high_place = int((x_high - half - anchor_x) // step)
     pads = {"VDD": [], "VSS": []}
-    for x in columns:
-        for y in rows:
-            pads["VDD"].append((x, y))
-            pads["VSS"].append((x, y + PAD_PITCH / 2.0))
+    for row in range(rows):
+        y = first_y + row * PAD_PITCH
+        for place in range(low_place, high_place + 1):
+            net = "VDD" if (place + row) % 2 == 0 else "VSS"
+            pads[net].append((anchor_x + place * step, y))
     for box in boxes:
         for net in pads:
             if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in pads[net]):
@@ -160,7 +153,8 @@ def main():
     points = feed_points(pads, straps)
 
     lines = [HEADER.format(source=arguments.design), BANNER, "\n",
-             f"# {len(pads['VDD'])} pads of {PAD_SIZE:.0f} um a rail on a {PAD_PITCH:.0f} um pitch, "
+             f"# {len(pads['VDD'])} VDD and {len(pads['VSS'])} VSS pads of {PAD_SIZE:.0f} um, "
+             f"each rail on a {PAD_PITCH:.0f} um pitch, "
              f"{len(POINTS_ALONG)} points on each {LAYER} strap under a pad\n",
              "[power]\n"]
     for net in ("VDD", "VSS"):
@@ -169,7 +163,7 @@ def main():
             lines.append(f'  ["{LAYER}", {x:.3f}, {y:.3f}],\n')
         lines.append("]\n")
     Path(arguments.out).write_text("".join(lines))
-    print(f"power_sources: {len(pads['VDD'])} pads a rail, "
+    print(f"power_sources: {len(pads['VDD'])} VDD and {len(pads['VSS'])} VSS pads, "
           f"{len(points['VDD'])} VDD and {len(points['VSS'])} VSS points")
     return 0
 

@@ -51,9 +51,24 @@ set m5_spacing         0.072
 set m5_pitch           5.4
 set m5_offset          0.3
 set m8_width           1.6
-set m8_pitch           10.8
+set m8_pitch           5.4
+set m8_offset          1.35
 set m9_width           1.6
-set m9_pitch           10.8
+set m9_pitch           5.4
+set m9_offset          1.35
+set stack_cut_pitch    0.078
+set stack_rows         6
+set macro_stack_rows   4
+set m9_cut_pitch       0.114
+
+# M5 straps over each macro cell: width and pitch of a VSS and VDD pair.
+# The heap macros draw about six times the current per area of the others,
+# so they get wide straps at a close pitch.
+set macro_straps       {fakeregfile_64x64 0.216 1.62
+                        fakeram_256x128   0.12  2.7
+                        fakeram_256x64    0.12  2.7
+                        fakeram7_256x34   0.12  2.7
+                        fakeram7_256x32   0.12  2.7}
 
 # Rails stop short of the macros, whose obstructions cover M1 to M4.
 set macro_grid_halo    {0.054 0.108 0.054 0.108}

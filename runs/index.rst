@@ -73,3 +73,12 @@ standard-cell area without taps and fill, in um2.
      - 123
      - 0
      - 15,537
+   * - `r07 <r07_power_grid.rst>`_
+     - 4ee34a5, power grid of R07
+     - GDS, sign-off IR drop
+     - +1.2
+     - 0
+     - +10.6
+     - 59
+     - 0
+     - 15,545

@@ -80,7 +80,8 @@
       "+test=tables",
       "+test=capacity",
       "+test=budgets",
-      "+test=framing"
+      "+test=framing",
+      "+test=heap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1204,6 +1204,43 @@ module dispatcher_env
     $display("SUMMARY %s: framing errors %0d", test, sb.framing_errors);
   endtask
 
+  // A deep class 0 heap under replace traffic. The budgets fall by 4,000
+  // ticks from tenant to tenant and arrivals take the tenants in turn, so
+  // that a sinking entry often follows the path of the one before it and
+  // the level 7 forwarding register is read. Deadlines 4,000 apart also
+  // make an error in their low 16 bits change the order.
+  task automatic run_heap();
+    int t0;
+    ring_write(REG_MAX_BATCH, 1);
+    for (int t = 0; t < 8; t++) set_budget(t, 0, 30000 - 4000 * t);
+    ring_flush();
+    make_keys(4, 4'b0001, 16'hc000);
+
+    // fill past level 6 while the engines hold every credit
+    set_credits(CREDIT_HOLD);
+    for (int i = 0; i < 330; i++) begin
+      while (src_q.size() >= 4) @(posedge clk);
+      push_key(i % 4, i % 8);
+    end
+    wait_source();
+    cycles(200);
+    $display("SUMMARY %s: heap filled, %0d descriptors held", test, sb.held());
+    if (sb.held() < 180)
+      sb.fail("heap_depth", $sformatf("only %0d descriptors held, level 7 of the heap is not reached", sb.held()));
+
+    // each close meets a refill, so every heap start is a replace
+    set_credits(CREDIT_PROMPT);
+    t0 = cyc;
+    for (int i = 0; i < 3000; i++) begin
+      while (src_q.size() >= 4) @(posedge clk);
+      push_key(i % 4, i % 8);
+    end
+    wait_source();
+    measure("replace traffic", t0 + 300, cyc - 8, 0, 1);
+    drain("deep heap", 12000);
+    check_counters("heap");
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1242,6 +1279,7 @@ module dispatcher_env
       "capacity":   run_capacity();
       "budgets":    run_budgets();
       "framing":    run_framing();
+      "heap":       run_heap();
       default:      sb.fail("run", {"unknown test ", test});
     endcase
     finish_run();

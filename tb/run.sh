@@ -18,7 +18,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload tenants banks reset ring_reset due credits tables capacity budgets framing)
+  tests=(workload tenants banks reset ring_reset due credits tables capacity budgets framing heap)
 fi
 
 period_ns=0.909

@@ -9,8 +9,8 @@ The specification was reviewed twice before design work, by working
 concrete cases through it. Each finding that held is listed below with its
 failing case, its severity, the fix now in the specification and the test
 or run that covers it. Rows DR-1 to DR-11 are from the first review and
-R2-1 to R2-6 from the second. Rows F-1 to F-7 are faults found later, in
-unit tests, the testbench and trial synthesis, which changed the
+R2-1 to R2-6 from the second. Rows F-1 to F-9 are faults found later, in
+unit tests, the testbench, trial synthesis and sign-off, which changed the
 architecture and are kept in the same form. Bench runs are named by their
 ``test=`` argument.
 
@@ -225,6 +225,24 @@ architecture and are kept in the same form. Bench runs are named by their
        size. The eviction reserve keeps the throughput at any count.
      - run record "R01 Trial synthesis and the open-slot count",
        ``tests/slots`` at 16 and 80 slots
+   * - F-8
+     - Sign-off adds each macro's own Liberty power to the figure the
+       specification takes for it, so the design draws 264 mW, of which the
+       twelve heap macros 90 mW at the east end. The planned mesh of 1.6 um
+       straps on a 10.8 um pitch dropped 8.3% on VDD and 9.3% on VSS there.
+     - serious
+     - M8 and M9 straps on a 5.4 um pitch, M5 strap pairs of their own over
+       every macro, and pads of both rails alternating along each row with
+       a pair over each heap column pair.
+     - ``ir``, run record "R07 Power grid for the heap macro load"
+   * - F-9
+     - A mutant that inverts a bit of the level-7 forwarding register of a
+       heap survived, because no run filled a heap past level 7 and then
+       sank replaces into it.
+     - minor
+     - Bench run that fills class 0 with about 200 batches of one and then
+       streams replaces at full rate.
+     - ``test=heap``, ``mutants``
 
 2 Outcome of the second review
 ==============================

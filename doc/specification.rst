@@ -1260,13 +1260,20 @@ the other channel mouths and the east strip.
 =============
 
 Followpin rails on M1 and M2 are joined by via stacks to a mesh on M8 and
-M9. M5 straps at a pitch of 5.4 um reach the macros' M4 supply pins. No signal is
-routed above M7. The block is fed through bump pads of about 16 um on a
-50 um pitch for each rail. The pad grid is aligned so that a VDD and a VSS
-pad sit over each heap column pair, where the power density is highest.
-M8 and M9 straps of each rail run at a pitch of 10.8 um, so each pad covers
-at least one strap of its own rail. Sign-off takes several points on the M9 straps
-under each pad as sources, not one point a bump.
+M9. Every macro has M5 strap pairs of its own, kept inside its M4 supply pin
+ends (five pairs of 0.216 um on a 1.62 um pitch over each heap macro, 0.12 um
+on a 2.7 um pitch over the others), and the core's M5 straps run at 5.4 um.
+No signal is routed above M7. M8 and M9 straps are 1.6 um wide, and the
+straps of both rails together stand on a 5.4 um pitch. Via stacks from M5
+to M8 hold at most six rows of cuts in the core and four over macros, so
+that their M6 pads stay within the layer's maximum width of 0.64 um.
+
+The block is fed through bump pads of about 16 um on a 50 um pitch for each
+rail. Pads of the two rails alternate along each row, and every other row
+is shifted by 25 um, which gives 27 VDD and 28 VSS pads. A VDD and a VSS pad
+sit over each heap column pair, where the power density is highest.
+Sign-off takes the points on the two or three M9 straps under each pad as
+sources, not one point a bump.
 
 The power estimate and the IR budget follow. The macro figures are the
 statement of work's, and the logic figure is an estimate until the
@@ -1300,7 +1307,12 @@ At 0.7 V the 2% limit allows 14 mV on each rail. The block draws about
 9.0 mW over 2,660 um2 (31.7 x 84 um), about 3.4 W/mm2, which is why it gets
 its own pads. With about 24 pads per rail over the core, each carries about
 7 mA. The drop is recomputed from the workload's measured power at every
-full run. In a hierarchy the 2% would be shared between the levels, since
+full run. Sign-off adds each macro's own Liberty power to the figures above,
+so a heap macro draws about 7.5 mW and the design 263 mW at TT on the
+workload (estimates, since the macro views are typical only). The grid
+above holds the drop to 1.76% on VDD and 1.39% on VSS at that power (run
+record "R07 Power grid for the heap macro load"); the planned mesh of 1.6 um
+straps on a 10.8 um pitch dropped 8.3% and 9.3%. In a hierarchy the 2% would be shared between the levels, since
 their drops add, but this block is one level.
 
 14 Clock tree

@@ -82,3 +82,21 @@ standard-cell area without taps and fill, in um2.
      - 59
      - 0
      - 15,545
+   * - `s01 <s01_first_signoff.rst>`_
+     - 2198ef5, whole sign-off
+     - sign-off, FAIL (gatesim, ir, drc, record)
+     - +16.9
+     - 0
+     - +8.9
+     - 123
+     - 533 (2 rules)
+     - 15,537
+   * - `s02 <s02_second_signoff.rst>`_
+     - ec76d9e, whole sign-off
+     - sign-off, FAIL (record row only)
+     - +6.0
+     - 0
+     - +10.7
+     - 59
+     - 0
+     - 15,545

@@ -11,7 +11,7 @@ list, at 1.1 GHz, with 34 SRAM macros and about 82,800 synthesized cells.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run R06: the store bank pairs in two
+The picture shows the routed design of run R07: the store bank pairs in two
 rows facing their channels, the heap columns at the east end, the link RAM
 and record macro in the middle band, ingress ports on the west edge and issue
 ports on the east edge.
@@ -20,28 +20,29 @@ ports on the east edge.
 
 The table gives each target of the specification against the latest
 measured result, with the run that measured it (records in [runs/](runs/)).
-The design is not signed off: the first whole `signoff run` (S01, commit
-2198ef5) gave SIGNOFF FAIL on static IR drop, two DRC rules, gate-level
-simulation and the missing run record. Each miss stands in `signoff/pending`.
+The latest whole `signoff run` (S02, commit ec76d9e) passed every check that
+applies except the record check, which failed only because the pending list
+still named it; its figures are now recorded in `runs/signoff.csv`. The
+design is not signed off until a whole run gives SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +16.9 ps | S01 |
-| Clock `ring_clk` | 200 MHz, asynchronous | met | S01 |
-| Hold | SS and FF, both modes | +8.9 ps (FF) | S01 |
-| Scan shift mode | 100 MHz | setup +500 ps, hold +8.9 ps | S01 |
-| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | S01 (bench, workload run) |
-| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | S01 (bench, workload run) |
+| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +6.0 ps | S02 |
+| Clock `ring_clk` | 200 MHz, asynchronous | met | S02 |
+| Hold | SS and FF, both modes | +10.7 ps | S02 |
+| Scan shift mode | 100 MHz | met, every chain shifts (own script) | S02, `make test` |
+| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | S02 (bench, workload run) |
+| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | S02 (bench, workload run) |
 | Join latency | at most 5 cycles after the last beat | 3 to 5 cycles (RTL assertion) | bench |
 | Issue latency | at most 6 cycles after the decision | 6 cycles (RTL assertion) | bench |
-| Size | about 82,000 cells | 81,786 synthesized at `OPEN_SLOTS` = 16 | S01, R01 |
-| Outline | 4:3, 62% starting utilization | core 298.9 x 223.0 um, 62.0% at start, 65.1% final | R06 |
-| Static IR drop | at most 2% per rail | 8.30% VDD, 9.27% VSS (estimate) | S01, open |
-| DRC | no rule beyond a stock block's | two rules on power-grid shapes | S01, open |
-| LVS, routing, antennas | clean | clean (no antenna rules in the kit) | S01 |
-| Cell list | no instance outside the approved list | 0 outside | R06, `make check-cells` |
+| Size | about 82,000 cells | 81,786 synthesized at `OPEN_SLOTS` = 16 | S02, R01 |
+| Outline | 4:3, 62% starting utilization | core 298.9 x 223.0 um, 62.0% at start, 65.5% final | R06, S02 |
+| Static IR drop | at most 2% per rail | 1.76% VDD, 1.39% VSS (estimate) | S02 |
+| DRC | no rule beyond a stock block's | none (143 of 713 windows sampled) | S02 |
+| LVS, routing, antennas | clean | clean (no antenna rules in the kit) | S02 |
+| Cell list | no instance outside the approved list | 0 outside | `make check-cells` |
 | SLVT share | at most 28% of instances | 11.7% | R06 |
-| Power | recomputed from the workload | 263.9 mW at TT (estimate) | S01 |
+| Power | recomputed from the workload | 263.1 mW at TT (estimate) | S02 |
 
 Figures that rest on the typical-only SRAM models, among them every path
 through a macro, the power and the drop, are estimates.
@@ -97,8 +98,5 @@ The block is one flat level, so its own sign-off run is also the flat timing
 of the whole design; there is no hierarchy whose budgets must add up.
 
 Open items stand in `tb/pending` and `signoff/pending` with their figures.
-Static IR drop and two DRC rules on power-grid shapes are the open layout
-items. The gate-level runs of S01 failed only on a bench rule that judged the
-ring outputs before their reset had acted; with that mended, sign-off's
-gate-level check passed all 22 runs on the same netlists (commit 87bcafb,
-`--only gatesim`).
+The one open item is the project's own: `scan_out` is unknown in functional
+mode after reset, since each chain ends on a data flop without reset.

@@ -100,3 +100,12 @@ standard-cell area without taps and fill, in um2.
      - 59
      - 0
      - 15,545
+   * - `s03 <s03_signoff_pass.rst>`_
+     - c3582bc, whole sign-off
+     - sign-off, PASS
+     - +6.0
+     - 0
+     - +10.7
+     - 59
+     - 0
+     - 15,545

@@ -20,29 +20,30 @@ ports on the east edge.
 
 The table gives each target of the specification against the latest
 measured result, with the run that measured it (records in [runs/](runs/)).
-The latest whole `signoff run` (S02, commit ec76d9e) passed every check that
-applies except the record check, which failed only because the pending list
-still named it; its figures are now recorded in `runs/signoff.csv`. The
-design is not signed off until a whole run gives SIGNOFF PASS.
+The whole `signoff run` of commit c3582bc (S03) gave **SIGNOFF PASS** in
+both modes at every corner, with 29 checks passed and five not applicable.
+The layout was built by make in a working tree; a `make signoff` from an
+empty checkout was not run yet, though CI's clean build through detailed
+routing reproduced the routed figures exactly (runs/s03_signoff_pass.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +6.0 ps | S02 |
-| Clock `ring_clk` | 200 MHz, asynchronous | met | S02 |
-| Hold | SS and FF, both modes | +10.7 ps | S02 |
-| Scan shift mode | 100 MHz | met, every chain shifts (own script) | S02, `make test` |
-| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | S02 (bench, workload run) |
-| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | S02 (bench, workload run) |
+| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +6.0 ps | S03 |
+| Clock `ring_clk` | 200 MHz, asynchronous | met | S03 |
+| Hold | SS and FF, both modes | +10.7 ps | S03 |
+| Scan shift mode | 100 MHz | met, every chain shifts (own script) | S03, `make test` |
+| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | S03 (bench, workload run) |
+| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | S03 (bench, workload run) |
 | Join latency | at most 5 cycles after the last beat | 3 to 5 cycles (RTL assertion) | bench |
 | Issue latency | at most 6 cycles after the decision | 6 cycles (RTL assertion) | bench |
-| Size | about 82,000 cells | 81,786 synthesized at `OPEN_SLOTS` = 16 | S02, R01 |
-| Outline | 4:3, 62% starting utilization | core 298.9 x 223.0 um, 62.0% at start, 65.5% final | R06, S02 |
-| Static IR drop | at most 2% per rail | 1.76% VDD, 1.39% VSS (estimate) | S02 |
-| DRC | no rule beyond a stock block's | none (143 of 713 windows sampled) | S02 |
-| LVS, routing, antennas | clean | clean (no antenna rules in the kit) | S02 |
+| Size | about 82,000 cells | 81,786 synthesized at `OPEN_SLOTS` = 16 | S03, R01 |
+| Outline | 4:3, 62% starting utilization | core 298.9 x 223.0 um, 62.0% at start, 65.5% final | R06, S03 |
+| Static IR drop | at most 2% per rail | 1.76% VDD, 1.39% VSS (estimate) | S03 |
+| DRC | no rule beyond a stock block's | none (143 of 713 windows sampled) | S03 |
+| LVS, routing, antennas | clean | clean (no antenna rules in the kit) | S03 |
 | Cell list | no instance outside the approved list | 0 outside | `make check-cells` |
 | SLVT share | at most 28% of instances | 11.7% | R06 |
-| Power | recomputed from the workload | 263.1 mW at TT (estimate) | S02 |
+| Power | recomputed from the workload | 263.1 mW at TT (estimate) | S03 |
 
 Figures that rest on the typical-only SRAM models, among them every path
 through a macro, the power and the drop, are estimates.

@@ -381,8 +381,8 @@ returns on ``ring_out``, in the order of arrival, with the format below.
        with unused upper bits as zero
 
 A frame to an unmapped address returns unchanged with bit 62 low. A write
-to a read-only register returns with bit 62 high and changes nothing. A
-write to a clamped register stores the clamped value, which a later read
+to a status counter loads the counter, which counts on from the written
+value. A write to a clamped register stores the clamped value, which a later read
 returns. The latency of a frame is not part of the interface. The
 testbench allows 64 ``ring_clk`` cycles for a frame to return.
 
@@ -435,37 +435,37 @@ Only the listed bits of a write are used.
      - ``descriptors_accepted``
      - 31:0
      - 0
-     - RO, wraps
+     - RW, wraps
    * - 0x0201
      - ``descriptors_issued``
      - 31:0
      - 0
-     - RO, wraps
+     - RW, wraps
    * - 0x0202
      - ``batches_closed_size``
      - 31:0
      - 0
-     - RO, wraps
+     - RW, wraps
    * - 0x0203
      - ``batches_closed_deadline``
      - 31:0
      - 0
-     - RO, wraps
+     - RW, wraps
    * - 0x0204
      - ``batches_closed_evicted``
      - 31:0
      - 0
-     - RO, wraps
+     - RW, wraps
    * - 0x0205
      - ``framing_errors``
      - 31:0
      - 0
-     - RO, wraps
+     - RW, wraps
    * - 0x0206
      - ``no_engine_batches``
      - 31:0
      - 0
-     - RO, wraps
+     - RW, wraps
    * - 0x0207
      - ``now`` (ticks of 16 cycles)
      - 23:0
@@ -615,8 +615,8 @@ below, or it is stated that the order is free.
      - Round-robin from the engine after the previous decision's.
    * - A ring access to an unmapped address
      - Returned unchanged with bit 62 low. No register changes.
-   * - A ring write to a read-only register
-     - Returned with bit 62 high. No register changes.
+   * - A ring write to a status counter and its event in one cycle
+     - The written value is kept, and the event is not counted.
    * - A ring write to ``now`` and a tick in one cycle
      - The loaded value is kept, and the tick is lost.
    * - A ring write to ``now`` while the block holds descriptors

@@ -1069,7 +1069,7 @@ The nodes are listed below.
        limits, close margins, maximum batch size, each behind its own
        clock gate
    * - 0x0200-0x0207
-     - Status counters, read only, and ``now``, read and write
+     - Status counters and ``now``, read and write
 
 Each node holds one frame and takes a new one only when it is empty. A
 node clears bit 62 of a frame as it enters, and the owner sets it. The

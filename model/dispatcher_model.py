@@ -358,7 +358,10 @@ class Dispatcher:
                 self.max_batch = min(max(write_data & 0xF, 1), 8)
             return self.max_batch
         if REG_STATUS_BASE <= address < REG_STATUS_BASE + len(STATUS_NAMES):
-            return self.status[STATUS_NAMES[address - REG_STATUS_BASE]] & 0xFFFFFFFF
+            name = STATUS_NAMES[address - REG_STATUS_BASE]
+            if write_data is not None:
+                self.status[name] = write_data & 0xFFFFFFFF
+            return self.status[name] & 0xFFFFFFFF
         if address == REG_NOW:
             if write_data is not None:
                 self._load_time(write_data & TIME_MASK)

@@ -32,9 +32,14 @@ module status_counters
   localparam int         COUNTERS = 7;
   localparam logic [7:0] NOW_ADDR = REG_STATUS_BASE[7:0] + 8'd7;
 
-  logic now_write;
+  logic                now_write;
+  logic [COUNTERS-1:0] count_write;
 
   assign now_write = req_valid & req_write & (req_addr == NOW_ADDR);
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_write
+    assign count_write[i] = req_valid & req_write & (req_addr == REG_STATUS_BASE[7:0] + 8'(i));
+  end
 
   logic [COUNTERS-1:0]       event_reg;
   logic [COUNTERS-1:0][31:0] count;
@@ -54,10 +59,13 @@ module status_counters
   end
 
   // Counters, in register order
+  // A ring write loads the counter and drops an event of the same cycle.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
     always_ff @(posedge clk) begin
       if (rst) begin
         count[i] <= '0;
+      end else if (count_write[i]) begin
+        count[i] <= req_data;
       end else if (event_reg[i]) begin
         count[i] <= count[i] + 32'd1;
       end
@@ -65,7 +73,7 @@ module status_counters
   end
 
   // Read response, one cycle after the request
-  // Writes are served like reads. Only a write to now changes anything.
+  // Writes are served like reads. The node returns a write's own data.
   always_comb begin
     case (req_addr[2:0])
       3'd0:    read_value = count[0];

@@ -103,6 +103,19 @@ def test_class_time_advances_one_tick_per_sixteen_cycles():
     assert model.class_time == [model.now] * dm.CLASSES
 
 
+def test_status_counter_write_loads_the_counter():
+    model = new_model()
+    run(model, 8 * 3)
+    address = dm.REG_STATUS_BASE + dm.STATUS_NAMES.index("descriptors_accepted")
+    frame = model.write_register(address, 0xFFFFFFFE)
+    assert frame & dm.FRAME_SERVED
+    assert frame & 0xFFFFFFFF == 0xFFFFFFFE
+    send(model, 0, 1, 3, 0, 0)
+    send(model, 1, 1, 3, 0, 0)
+    model.run_until_idle()
+    assert model.read_register(address) == 0x00000000
+
+
 def test_now_register_loads_now_and_every_class_time():
     model = new_model()
     run(model, 8 * 3)
@@ -608,13 +621,6 @@ def test_register_reset_values():
     assert model.read_register(dm.REG_CREDIT_BASE) == 16
     assert model.read_register(dm.REG_MARGIN_BASE + 2) == 16
     assert model.read_register(dm.REG_MAX_BATCH) == 8
-
-
-def test_read_only_write_is_served_and_changes_nothing():
-    model = new_model()
-    frame = model.write_register(dm.REG_STATUS_BASE, 99)
-    assert frame & dm.FRAME_SERVED
-    assert model.read_register(dm.REG_STATUS_BASE) == 0
 
 
 def test_unmapped_address_returns_unchanged():

@@ -38,6 +38,7 @@ PICTURE_FILE   := $(BUILD)/$(DESIGN)_layout.png
 POWER_SOURCES  := signoff/power_sources.toml
 PENDING        := signoff/pending
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_FLAGS  ?=
 
 include tools/tools.mk
 
@@ -179,13 +180,19 @@ check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(PLACED) --start $(FLOW_DIR)/3_scan_swap.def \
 	  --settings flow/settings.tcl $(FLOORPLAN_LEFS)
 
-# The floorplan check must refuse settings that route signals on M8.
+# The floorplan check must refuse settings that route signals on M8, and a
+# die off the frozen outline.
 check-floorplan-cases: $(PLACED)
 	@mkdir -p $(LOGS)
 	@if python3 scripts/check_floorplan.py --def $(PLACED) --start $(FLOW_DIR)/3_scan_swap.def \
 	  --settings tests/cases/settings_signals_m8.tcl $(FLOORPLAN_LEFS) > $(LOGS)/settings_signals_m8.log; then \
 	  echo "check_floorplan passed settings with signals on M8"; exit 1; fi
 	@grep -h 'FAIL: flow settings' $(LOGS)/settings_signals_m8.log
+	@sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 300000 227340 ) ;/' $(PLACED) > $(LOGS)/moved_die.def
+	@if python3 scripts/check_floorplan.py --def $(LOGS)/moved_die.def --start $(FLOW_DIR)/3_scan_swap.def \
+	  --settings flow/settings.tcl $(FLOORPLAN_LEFS) > $(LOGS)/moved_die.log; then \
+	  echo "check_floorplan passed a die off the frozen outline"; exit 1; fi
+	@grep -h 'FAIL: die' $(LOGS)/moved_die.log
 
 # Figures of the routed design as the ECO leaves it
 check-route: $(FLOW_DIR)/10_eco.def
@@ -225,8 +232,8 @@ signoff:
 	  $(foreach macro,$(MACROS),--macro $(macro)) $(FINAL_DEF)
 	$(MAKE) equiv equiv-layout EQUIV_LAYOUT=$(FINAL_DEF)
 	python3 scripts/scan_shift.py --def $(FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
-	python3 scripts/reset_x_check.py rtl $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG)
+	python3 scripts/reset_x_check.py rtl $(NETLIST) $(FINAL_DIR)/$(DESIGN).v
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RUN) $(CELLS) $(PICTURE_FILE)

@@ -1092,13 +1092,18 @@ written as zero.
 
 Sixteen balanced scan chains cover the ``clk`` domain and one covers the
 ``ring_clk`` domain, so no chain crosses a clock. At 16 slots the flow
-swaps 20,072 flops for scan flops. The ``clk`` chains hold 1,228 or 1,229
+swaps 20,073 flops for scan flops. The ``clk`` chains hold 1,228 or 1,229
 flops each and shift in about 12.3 us at 100 MHz. The ``ring_clk`` chain
 holds 417. Flops are swapped for scan flops after the floorplan and
 stitched by location after the first global placement.
 
-No chain ends on a synchronizer's first stage, because the last flop of a
-chain drives ``scan_out`` and a first stage samples an asynchronous signal.
+The last flop of a chain drives ``scan_out``, which must be known in
+``func`` mode after reset. Every chain therefore ends on a flop that is
+known from reset on: the reset clears it, and every register that feeds it
+is known too. The stitch finds these flops with the reset held asserted,
+and gives each chain the one nearest to the south end of its strip. Such a
+flop is never a synchronizer's first stage, which samples an asynchronous
+signal.
 Every clock gate takes ``scan_en`` on its test enable, so every flop shifts
 in ``shift`` mode. A scan shift simulation passes a pattern through every
 chain.
@@ -1142,33 +1147,36 @@ At 4:3 the core is then 294 by 221 um. The rows of macros set the
 height. Two macro rows of 84 um and a middle band of 54 um give 222 um, and
 4:3 gives 296 um, so the plan's core was 296 by 222 um.
 
-The flow fixes the outline from the synthesized netlist, with every flop
-counted at its scan-flop size, at 62% utilization and a 4:3 die, rounded
-to whole rows and sites. The outline measured at the default of 16 slots
-is given below.
+The outline was set at the RTL freeze from the synthesized netlist, with
+every flop counted at its scan-flop size, at 62% utilization and a 4:3
+die, rounded to whole rows and sites. It is frozen since then, and the
+floorplan takes the die and core as fixed figures. A later netlist change
+shows as utilization, not as a moved outline. The table compares the plan
+with the frozen outline and the utilization of the current netlist (run
+R08).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 40
 
    * - Item
      - Plan
-     - Measured
+     - Frozen outline
    * - Core (um)
      - 296 x 222
-     - 299.21 x 223.56
+     - 298.89 x 223.02 (66,658 um2)
    * - Die (um)
      - not set
-     - 303.53 x 227.88
+     - 303.21 x 227.34 (68,932 um2)
    * - Starting utilization
      - 62%
-     - 61.9%
+     - 62.0% at the freeze, 62.1% in R08
    * - Utilization after placement
      - not set
-     - 63.1% to 63.8%
+     - 63.4% in R08
 
 The die adds a margin of 2.16 um on each side of the core. The core height
-holds the two macro rows of 84 um and a middle band of 55.56 um.
+holds the two macro rows of 84 um and a middle band of 54.66 um.
 
 12.2 Regions
 ------------
@@ -1184,22 +1192,22 @@ listed below, in core coordinates of the placed design.
      - Place (x, y in um)
      - Contents
    * - West zone
-     - x 0 to 51.5, full height
+     - x 0 to 50.76, full height
      - Ingress flops at the edge, skid buffer, classifier, budget macro in
        the middle
    * - South macro row
-     - x 51.5 to 281.2, y 0 to 84
+     - x 50.76 to 280.90, y 0 to 84.16
      - Store banks 0 to 3, then the heap column pair of classes 2 and 3
    * - North macro row
-     - x 51.5 to 281.2, y 139.56 to 223.56
+     - x 50.76 to 280.90, y 138.82 to 222.98
      - Store banks 4 to 7, then the heap column pair of classes 0 and 1
    * - Middle band
-     - full width, y 84 to 139.56
+     - full width, y 84.16 to 138.82
      - Open-batch table (west), link macros and link manager (centre),
        record macro, batch order and issue logic (east), store write and
        read buses
    * - East strip
-     - x 281.2 to 299.21, full height
+     - x 280.90 to 298.89, full height
      - Issue and credit port flops
 
 The macro rows are placed against the 18 um east strip, and the west zone

@@ -29,11 +29,12 @@ proc master_size {name} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the netlist's area
+# Frozen outline
 # ----------------------------------------------------------------------------
 
-# Flops are counted at the size of their scan twins, since the swap comes
-# before placement.
+# The die and core are fixed figures since the RTL freeze. A netlist change
+# shows as utilization here, not as a moved outline. Flops count at the
+# size of their scan twins, since the swap comes before placement.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,22 +50,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Die of 4:3 around a core of the wanted utilization:
-# (aspect h - 2m)(h - 2m) = core area, solved for the die height h.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set m           $core_margin
-set qa          $aspect
-set qb          [expr {-2.0 * $m * ($aspect + 1.0)}]
-set qc          [expr {4.0 * $m * $m - $core_target}]
-set die_height  [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-
-# Rows of 0.27 um in pairs and sites of 0.054 um
-set row_pair    0.54
+# Sites of 0.054 um
 set site        0.054
-set core_height [expr {round(($die_height - 2.0 * $m) / $row_pair) * $row_pair}]
-set core_width  [expr {round(($aspect * $die_height - 2.0 * $m) / $site) * $site}]
-set die_width   [expr {$core_width + 2.0 * $m}]
-set die_height  [expr {$core_height + 2.0 * $m}]
+set m           $core_margin
+set core_width  [expr {$die_width - 2.0 * $m}]
+set core_height [expr {$die_height - 2.0 * $m}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

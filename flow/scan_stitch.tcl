@@ -70,34 +70,167 @@ proc order_strip {members} {
   lmap member [concat $west $east] { lindex $member 2 }
 }
 
-# A chain never ends on a synchronizer's first stage: such a flop moves
-# ahead of the last flop that is not one.
-proc fix_end {chain} {
-  set last [expr {[llength $chain] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match *meta_reg* [[lindex $chain $index] getName]]} break
-  }
-  if {$index < 0} {
-    error "scan_stitch: chain of synchronizer stages only"
-  }
-  if {$index != $last} {
-    set flop  [lindex $chain $index]
-    set chain [lreplace $chain $index $index]
-    lappend chain $flop
-  }
-  return $chain
+# ----------------------------------------------------------------------------
+# Flops known after reset
+# ----------------------------------------------------------------------------
+
+# Each chain ends on a flop whose value is known from reset on, so that
+# scan_out is known in functional mode. Such a flop is cleared by the reset,
+# and every register that feeds it is known too; ports count as known and
+# macros as unknown. A flop cleared by reset but loaded from unreset data,
+# such as a port register of the issue data, goes unknown once reset ends.
+
+# With each domain's reset register held asserted, the timer's constant
+# propagation gives a known D to exactly the flops that the reset clears.
+# The register holds the active-high reset, so its QN is 0 in reset.
+set reset_registers [lmap inst [$block getInsts] {
+  expr {[string match *reset_sync.rst_reg* [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $reset_registers] != 2} {
+  error "scan_stitch: expected two reset registers, found [llength $reset_registers]"
+}
+foreach inst $reset_registers {
+  set_case_analysis 0 [sta::db_to_sta_pin [$inst findITerm QN]]
 }
 
-# Strips of equal flop count from west to east, one a chain
-set chains {}
-set members [lsort -integer -index 0 [dict get $flops clk]]
-set count   [llength $members]
-for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains_clk}]
-  set last  [expr {($chain + 1) * $count / $scan_chains_clk - 1}]
-  lappend chains [fix_end [order_strip [lrange $members $first $last]]]
+# The reset synchronizers are fed by the reset pins alone.
+set known [dict create]
+foreach port [dict keys $flops] {
+  foreach member [dict get $flops $port] {
+    set inst [lindex $member 2]
+    set name [$inst getName]
+    if {[string match *reset_sync.* $name]} {
+      dict set known $name $port
+      continue
+    }
+    set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+    if {$value in {0 1}} {
+      dict set known $name $port
+    }
+  }
 }
-lappend chains [fix_end [order_strip [dict get $flops ring_clk]]]
+puts "scan_stitch: [dict size $known] flops are cleared by reset"
+
+# Registers and macros that reach a flop's D through logic
+proc register_sources {inst} {
+  set found {}
+  set seen  [dict create]
+  set nets  [list [[$inst findITerm D] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock] || [regexp {^(SDFH|DFF|DHL|DLL|ICG)} [$master getName]]} {
+        lappend found [$driver getName]
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+set sources [dict create]
+foreach name [dict keys $known] {
+  dict set sources $name [register_sources [$block findInst $name]]
+}
+
+# A flop fed by an unknown one is unknown, until nothing changes.
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name [dict keys $known] {
+    foreach source [dict get $sources $name] {
+      if {![dict exists $known $source]} {
+        dict unset known $name
+        set changed 1
+        break
+      }
+    }
+  }
+}
+
+# No chain ends on a synchronizer stage.
+foreach name [dict keys $known] {
+  if {[string match *reset_sync.* $name] || [string match *meta_reg* $name]} {
+    dict unset known $name
+  }
+}
+puts "scan_stitch: [dict size $known] flops are known from reset on"
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+# The known flop nearest to a point, of one clock and not yet taken
+proc nearest_known {port x y taken} {
+  global known block
+  set best ""
+  set best_distance 0
+  dict for {name clock} $known {
+    if {$clock ne $port || $name in $taken} continue
+    lassign [[$block findInst $name] getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan_stitch: no flop on $port is known from reset on"
+  }
+  return $best
+}
+
+# Strips of equal flop count from west to east, one a chain. The end of
+# each chain, the south end of its strip's east half, takes the nearest
+# known flop, and the strips are cut again without those flops, so that
+# the chains stay balanced.
+proc strips {members count} {
+  set members [lsort -integer -index 0 $members]
+  set total   [llength $members]
+  set result  {}
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * $total / $count}]
+    set last  [expr {($strip + 1) * $total / $count - 1}]
+    lappend result [lrange $members $first $last]
+  }
+  return $result
+}
+
+proc strip_end {members} {
+  set ordered [order_strip $members]
+  lassign [[lindex $ordered end] getLocation] x y
+  list $x $y
+}
+
+set ends {}
+foreach members [strips [dict get $flops clk] $scan_chains_clk] {
+  lappend ends [nearest_known clk {*}[strip_end $members] $ends]
+}
+set ring_end [nearest_known ring_clk {*}[strip_end [dict get $flops ring_clk]] {}]
+
+proc without_ends {members ends} {
+  lmap member $members {
+    expr {[[lindex $member 2] getName] in $ends ? [continue] : $member}
+  }
+}
+
+set chains {}
+foreach members [strips [without_ends [dict get $flops clk] $ends] $scan_chains_clk] end $ends {
+  lappend chains [concat [order_strip $members] [list [$block findInst $end]]]
+}
+lappend chains [concat [order_strip [without_ends [dict get $flops ring_clk] [list $ring_end]]] \
+                  [list [$block findInst $ring_end]]]
 
 # ----------------------------------------------------------------------------
 # Wiring
@@ -159,11 +292,12 @@ foreach chain $chains {
     [$block findBTerm "scan_out\[$index\]"] connect $source
   }
 
+  set end [[lindex $chain end] getName]
   puts $report "chain $index [llength $chain]"
   foreach flop $chain {
     puts $report "  [$flop getName]"
   }
-  puts "scan_stitch: chain $index holds [llength $chain] flops"
+  puts "scan_stitch: chain $index holds [llength $chain] flops, ends on $end"
   incr index
 }
 close $report

@@ -15,8 +15,9 @@ set top                dispatcher
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization        0.62
-set aspect             [expr {4.0 / 3.0}]
+# Outline frozen at the RTL freeze: 4:3, 62 % starting utilization then
+set die_width          303.21
+set die_height         227.34
 set core_margin        2.16
 
 # Macro rows, from the data flow of the plan

@@ -8,8 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-TARGET_UTILIZATION = 62.0
-UTILIZATION_TOLERANCE = 1.0
+FROZEN_DIE = (303.21, 227.34)
+FREEZE_UTILIZATION = 62.0
 ASPECT = 4.0 / 3.0
 ASPECT_TOLERANCE = 0.01
 LEAST_ROW_PIECE = 15.0
@@ -300,9 +300,10 @@ def main():
 
     start_pct = utilization(start, sizes)
     placed_pct = utilization(placed, sizes)
-    if abs(start_pct - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"starting utilization {start_pct:.1f} %, target {TARGET_UTILIZATION} %")
     x0, y0, x1, y1 = placed.die
+    if abs(x1 - x0 - FROZEN_DIE[0]) > 0.001 or abs(y1 - y0 - FROZEN_DIE[1]) > 0.001:
+        faults.append(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um is not the frozen "
+                      f"{FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
     aspect = (x1 - x0) / (y1 - y0)
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         faults.append(f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um is not 4:3")
@@ -317,7 +318,8 @@ def main():
     lengths = check_chains(placed, faults)
 
     print(f"outline        {x1 - x0:8.2f} x {y1 - y0:.2f} um  (aspect {aspect:.3f})")
-    print(f"utilization    {start_pct:8.1f} %  at the start, {placed_pct:.1f} % placed")
+    print(f"utilization    {start_pct:8.1f} %  at the start ({FREEZE_UTILIZATION:.1f} % at the freeze), "
+          f"{placed_pct:.1f} % placed")
     print(f"macros         {macros:8d}")
     print(f"row pieces     {len(placed.rows):8d}")
     print(f"pins           {len(placed.pins):8d}")

@@ -137,17 +137,30 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='(fakeram|fakeregfile).*' \
 	  -r flow/gds_merge.py > $(LOGS)/12_gds.log 2>&1
 
-views: $(VIEWS_DIR)/$(DESIGN)_fast.lib
+# GDS, abstract, timing models at the slow and fast corners, SPEF, netlists
+# and one constraint file a mode, each view from a session of its own
+VIEW_FILES     := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).spef \
+                  $(DESIGN).v $(DESIGN)_physical.v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+VIEW_ENV        = $(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FINAL_GDS) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(LAYOUT) flow/views.tcl \
-	  > $(LOGS)/13_views_slow.log 2>&1
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	$(VIEW_ENV) VIEW=slow $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_slow.log 2>&1
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).v \
+$(VIEWS_DIR)/$(DESIGN)_physical.v: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 
 $(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
-	$(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(LAYOUT) flow/views.tcl \
-	  > $(LOGS)/13_views_fast.log 2>&1
+	$(VIEW_ENV) VIEW=fast $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_fast.log 2>&1
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc
+	$(VIEW_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_$*.log 2>&1
 
 power-sources: $(POWER_SOURCES)
 

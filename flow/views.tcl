@@ -1,23 +1,49 @@
 # ----------------------------------------------------------------------------
-# views.tcl : hand-off views of the block, one corner a session
+# views.tcl : hand-off views of the block, one session each
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
 
-set corner    $::env(VIEW_CORNER)
+set view      $::env(VIEW)
 set views_dir $::env(VIEWS_DIR)
+set def       $::env(FINAL_DIR)/$top.def
 set rules     $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+
+# Written from a session of their own, since constraints read later add to
+# the earlier ones. The written file holds every constraint resolved, so it
+# sources nothing. The port budgets count from the mean clock arrival, so
+# the slow corner's parasitics are read first.
+if {$view in {func shift}} {
+  read_libraries [dict create slow [dict get $timing_corners slow]]
+  read_def $def
+  source $platform/setRC.tcl
+  read_spef $views_dir/$top.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$view.sdc
+  write_sdc $views_dir/${top}_$view.sdc
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------------
 
 # One corner a session, since with several loaded the fast view takes the
 # slow corner's clock-to-output.
+set corner       $view
 set view_corners [dict create $corner [dict get $timing_corners $corner]]
 
-# The views carry no driving cell: the timing model would count the clock
-# port's driver into every arc, and the parent block sets its own.
+# The timing views carry no driving cell: the model would count the clock
+# port's driver into every arc, and the parent sets its own.
 rename set_driving_cell ignored_set_driving_cell
 proc set_driving_cell {args} {}
 
-read_checkpoint $::env(FINAL_DIR)/$top.def $view_corners 1
+read_checkpoint $def $view_corners 1
+
 # The kit has one set of extraction rules, so both sessions write the same
 # SPEF, which the timer then reads.
 extract_parasitics -ext_model_file $rules
@@ -26,7 +52,14 @@ read_spef $views_dir/$top.spef
 
 write_timing_model -corner $corner -library_name ${top}_$corner $views_dir/${top}_$corner.lib
 
+# ----------------------------------------------------------------------------
+# Abstract and netlists, once
+# ----------------------------------------------------------------------------
+
 if {$corner eq "slow"} {
-  write_sdc $views_dir/$top.sdc
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+
+  # Logic alone, and every cell with the supply pins for layout checks
+  write_verilog -remove_cells [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}] $views_dir/$top.v
+  write_verilog -include_pwr_gnd $views_dir/${top}_physical.v
 }

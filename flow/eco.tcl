@@ -22,7 +22,7 @@ report_stage 10_before $timing_corners
 # is taken back if it loses.
 repair_routed_timing \
   -rounds       $eco_rounds \
-  -setup_margin 0 \
+  -setup_margin $eco_setup_margin \
   -hold_margin  $eco_hold_margin \
   -extract_args [list -ext_model_file $rules] \
   -route_args   [list -droute_time_limit $eco_route_seconds]

@@ -97,7 +97,10 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
-set cts_setup_margin   10
+# Setup is repaired to 30 ps here, 25 ps at global route and 15 ps in the
+# ECO, because detailed routing and the sign-off extraction each moved the
+# worst paths by 10 to 20 ps either way.
+set cts_setup_margin   30
 set scan_root_buffer   BUFx16f_ASAP7_75t_L
 set hold_margin        10
 
@@ -109,13 +112,14 @@ set hold_margin        10
 # rows M6 is the only horizontal signal layer, and the upper layers have
 # no pins, so they keep more of their tracks.
 set route_adjustment   {M2 0.25 M3 0.25 M4 0.25 M5 0.05 M6 0.05 M7 0.05}
-set route_setup_margin 5
+set route_setup_margin 25
 
 # ----------------------------------------------------------------------------
 # ECO and finishing
 # ----------------------------------------------------------------------------
 
 set eco_rounds         3
+set eco_setup_margin   15
 set eco_hold_margin    5
 set eco_route_seconds  900
 set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

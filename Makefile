@@ -35,6 +35,7 @@ FINAL_DEF      := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS      := $(FINAL_DIR)/$(DESIGN).gds
 VIEWS_DIR      := $(RUN)/views
 PICTURE_FILE   := $(BUILD)/$(DESIGN)_layout.png
+PLAN_PICTURE   := $(BUILD)/$(DESIGN)_floorplan.svg
 POWER_SOURCES  := signoff/power_sources.toml
 PENDING        := signoff/pending
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -167,7 +168,11 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FINAL_DEF) flow/power_sources.py
 	python3 flow/power_sources.py --def $(FINAL_DEF) --lef $(PLATFORM)/lef/fakeregfile_64x64.lef --out $@
 
-picture: $(PICTURE_FILE)
+picture: $(PICTURE_FILE) $(PLAN_PICTURE)
+
+# Placement and macro outlines by unit, with the pins on their edges
+$(PLAN_PICTURE): $(FINAL_DEF) flow/floorplan_picture.py
+	python3 flow/floorplan_picture.py --def $(FINAL_DEF) $(FLOORPLAN_LEFS) --out $@
 
 $(PICTURE_FILE): $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(LOGS)

@@ -333,6 +333,7 @@ module dispatcher_env
     int          id;
     int          kind;
     int          index;
+    int          counter;
     int          position;
     int          generation;
     int          t_send;
@@ -375,6 +376,7 @@ module dispatcher_env
     r.id    = ring_next_id++;
     r.kind  = kind;
     r.index = reg_index(addr);
+    r.counter = counter_index(addr);
     r.position = -1;
     r.generation = -1;
     r.t_send = -1;
@@ -406,6 +408,7 @@ module dispatcher_env
       end
     end
     if (r.kind == RK_WRITE && r.index >= 0) sb.regs.certify(r.index, r.position, r.generation, cyc);
+    if (r.frame[FRAME_WRITE] && r.counter >= 0) sb.counter_written(r.counter, r.generation, cyc);
   endfunction
 
   // Ring outputs are judged only once the ring reset has had its clock edges,
@@ -436,6 +439,8 @@ module dispatcher_env
         r.position   = sb.regs.write(r.index, int'(r.frame[31:0]), cyc);
         r.generation = sb.regs.generation;
       end
+      if (r.frame[FRAME_WRITE] && r.counter >= 0)
+        r.generation = sb.counter_write(r.counter, int'(r.frame[31:0]), cyc);
       ring_exp.push_back(r);
       ring_sent++;
     end
@@ -532,31 +537,24 @@ module dispatcher_env
     for (int c = 0; c < 4; c++) ring_write(REG_MARGIN_BASE + c, margin);
   endtask
 
-  // Status counters at a quiet point agree with the bench's own counts
+  // Status counters at a quiet point against the bench's own events
   task automatic check_counters(string label);
-    logic [31:0] v;
-    logic [31:0] closed;
+    logic [31:0] values[STATUS_COUNTERS];
     ring_flush();
     cycles(64);
-    ring_read(REG_STATUS_BASE + 0, v);
-    if (v !== sb.accepted) sb.fail("counters", $sformatf("%s: descriptors_accepted %0d, bench counted %0d", label, v, sb.accepted));
-    ring_read(REG_STATUS_BASE + 1, v);
-    if (v !== sb.issued) sb.fail("counters", $sformatf("%s: descriptors_issued %0d, bench counted %0d", label, v, sb.issued));
-    closed = 0;
-    for (int i = 2; i <= 4; i++) begin
-      ring_read(REG_STATUS_BASE + i, v);
-      closed += v;
-    end
-    if (closed !== sb.batches_issued)
-      sb.fail("counters", $sformatf("%s: closed batch counters add to %0d, bench saw %0d batches", label, closed, sb.batches_issued));
-    ring_read(REG_STATUS_BASE + 5, v);
-    if (v !== sb.framing_errors) sb.fail("counters", $sformatf("%s: framing_errors %0d, bench counted %0d", label, v, sb.framing_errors));
-    ring_read(REG_STATUS_BASE + 6, v);
-    // batches decided while a mask write was in flight may count either way
-    if ($isunknown(v) || v < sb.no_engine_batches || v > sb.no_engine_possible)
-      sb.fail("counters", $sformatf("%s: no_engine_batches %0d, bench counted %0d to %0d", label, v,
-                                    sb.no_engine_batches, sb.no_engine_possible));
+    for (int c = 0; c < STATUS_COUNTERS; c++) ring_read(REG_STATUS_BASE + c, values[c]);
+    sb.check_counters(label, values);
     check_now(label);
+  endtask
+
+  // Every counter one event below a carry into bit `carry`, or below the
+  // 32-bit wrap for 32, at a quiet point
+  task automatic preset_counters(int carry);
+    logic [31:0] value;
+    value = carry >= 32 ? 32'hffff_ffff : (32'd1 << carry) - 32'd1;
+    ring_flush();
+    for (int c = 0; c < STATUS_COUNTERS; c++) ring_write(REG_STATUS_BASE + c, value);
+    ring_flush();
   endtask
 
   task automatic check_now(string label);
@@ -598,6 +596,10 @@ module dispatcher_env
     #(period_ns * 0.3) rst_n = 1;
     ring_rst_n = 1;
     wait_ready();
+
+    // every run starts its counters one event below bit 22
+    check_counters("power on");
+    preset_counters(22);
   endtask
 
   task automatic wait_ready();
@@ -1018,11 +1020,33 @@ module dispatcher_env
     cycles(300);
     set_credits(CREDIT_PROMPT);
     drain("credits released, batches of eight");
+
+    // Batches of two from eight keys in turn, credits held until the
+    // records run out and then returned slowly. After the release the walk,
+    // its frees and the appends meet on one link bank, so that three
+    // appends wait in the queue at once.
+    ring_write(REG_MAX_BATCH, 2);
+    for (int t = 0; t < 8; t++) for (int c = 0; c < 4; c++) set_budget(t, c, urange(30, 3000));
+    ring_flush();
+    tenants = '{0, 1, 2, 3, 4, 5, 6, 7};
+    make_keys(8, 4'b1111, 16'h7200);
+    set_credits(CREDIT_HOLD);
+    fork
+      stream(4000, 1);
+      begin
+        cycles(2000);
+        credit_pct = 10;
+        set_credits(CREDIT_RANDOM);
+      end
+    join
+    set_credits(CREDIT_PROMPT);
+    drain("credits released slowly, batches of two", 12000);
     check_counters("credits");
   endtask
 
   // the ring loads every table while descriptors flow
   task automatic run_tables();
+    int carries[5] = '{8, 16, 24, 31, 32};
     tenants = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
     make_keys(20, 4'b1111, 16'h8000);
     set_credits(CREDIT_RANDOM);
@@ -1044,8 +1068,9 @@ module dispatcher_env
         ring_flush();
         check_registers(1);
 
-        // read-only, unmapped and out-of-field accesses
+        // counter loads under traffic, unmapped and out-of-field accesses
         ring_write(REG_STATUS_BASE + 0, 32'h1234_5678);
+        ring_write(REG_STATUS_BASE + 1, 32'h7fff_fff0);
         ring_write(REG_STATUS_BASE + 6, 32'h00ff_ffff);
         void'(ring_post(0, 16'h0111, 32'hdead_beef, RK_RAW));
         void'(ring_post(1, 16'h0117, 32'hcafe_f00d, RK_RAW));
@@ -1064,6 +1089,21 @@ module dispatcher_env
     drain("tables");
     check_counters("tables");
     check_registers(3);
+
+    // Counters one event below a carry. Algorithm 7 has no capable engine
+    // and a stray beat 1 is a framing error, so every counter counts in
+    // every round.
+    foreach (carries[i]) begin
+      preset_counters(carries[i]);
+      for (int n = 0; n < 300; n++) begin
+        while (src_q.size() >= 4) @(posedge clk);
+        if (n % 50 == 7) push_beat(random_beat(), 1'b1);
+        if (n % 40 == 3) push_desc(tenants[urange(0, 15)], urange(0, 3), 7, 16'h8700);
+        else push_key(urange(0, keys.size() - 1), tenants[urange(0, 15)]);
+      end
+      drain("counter carries");
+      check_counters($sformatf("carry into bit %0d", carries[i]));
+    end
   endtask
 
   // store full, more keys than slots, no capable engine, low credit limits

@@ -36,6 +36,10 @@ package dispatcher_tb_pkg;
   // arbiter never waits for resources
   localparam int LIVE_LIMIT       = 240;
 
+  // A status counter event lies within this many cycles of the port event
+  // that the bench sees for it
+  localparam int EVENT_SLACK      = 16;
+
   localparam int NEVER            = 32'h7fff_ffff;
 
   // Register model indices
@@ -46,6 +50,8 @@ package dispatcher_tb_pkg;
   localparam int R_MARGIN   = 281;
   localparam int R_BATCH    = 285;
   localparam int R_COUNT    = 286;
+
+  localparam int STATUS_COUNTERS = 7;
 
   // ==========================================================================
   // Utilities
@@ -64,6 +70,11 @@ package dispatcher_tb_pkg;
     if (addr >= 'h0118 && addr <= 'h011f) return R_CREDIT + addr - 'h0118;
     if (addr >= 'h0120 && addr <= 'h0123) return R_MARGIN + addr - 'h0120;
     if (addr == 'h0124)                   return R_BATCH;
+    return -1;
+  endfunction
+
+  function automatic int counter_index(int addr);
+    if (addr >= 'h0200 && addr < 'h0200 + STATUS_COUNTERS) return addr - 'h0200;
     return -1;
   endfunction
 
@@ -297,8 +308,6 @@ package dispatcher_tb_pkg;
     int           beat0_deadline;
     int           batches_issued;
     int           total_batches;
-    int           no_engine_batches;
-    int           no_engine_possible;
     int           sizes[9];
 
     // engines
@@ -319,6 +328,19 @@ package dispatcher_tb_pkg;
     int accept_times[$];
     int issue_times[$];
 
+    // status counters: the value of each counter's last load and the cycles
+    // between which the load took effect
+    int counter_load[STATUS_COUNTERS];
+    int counter_from[STATUS_COUNTERS];
+    int counter_cert[STATUS_COUNTERS];
+
+    // cycles of the events that the counters count, this epoch
+    int accepted_at[$];
+    int issued_at[$];
+    int framing_at[$];
+    int no_engine_at[$];
+    int no_engine_maybe_at[$];
+
     function new(string name, int cycles);
       run_name   = name;
       max_cycles = cycles;
@@ -326,7 +348,7 @@ package dispatcher_tb_pkg;
       returned_at = new[8 * (cycles + 2)];
       live_diff  = new[cycles + 2];
       epoch      = 0;
-      clear_epoch();
+      clear_epoch(0);
     endfunction
 
     function void fail(string kind, string message);
@@ -341,15 +363,23 @@ package dispatcher_tb_pkg;
     // Epochs
     // ------------------------------------------------------------------------
 
-    function void clear_epoch();
+    function void clear_epoch(int t);
       expect_beat = 0;
       accepted    = 0;
       issued      = 0;
       framing_errors = 0;
       in_batch    = 0;
       batches_issued = 0;
-      no_engine_batches = 0;
-      no_engine_possible = 0;
+      accepted_at.delete();
+      issued_at.delete();
+      framing_at.delete();
+      no_engine_at.delete();
+      no_engine_maybe_at.delete();
+      for (int c = 0; c < STATUS_COUNTERS; c++) begin
+        counter_load[c] = 0;
+        counter_from[c] = t;
+        counter_cert[c] = t;
+      end
       for (int e = 0; e < 8; e++) begin
         issued_total[e]   = 0;
         received_total[e] = 0;
@@ -370,7 +400,7 @@ package dispatcher_tb_pkg;
       end
       resets++;
       epoch++;
-      clear_epoch();
+      clear_epoch(t);
       regs.reset(t);
     endfunction
 
@@ -394,6 +424,7 @@ package dispatcher_tb_pkg;
       if (expect_beat == 0) begin
         if (last) begin
           framing_errors++;
+          framing_at.push_back(t);
           return;
         end
         pending_beat0 = data;
@@ -403,6 +434,7 @@ package dispatcher_tb_pkg;
       end
       if (!last) begin
         framing_errors++;
+        framing_at.push_back(t);
         pending_beat0 = data;
         pending_t_b0  = t;
         return;
@@ -432,6 +464,7 @@ package dispatcher_tb_pkg;
       accepted++;
       total_accepted++;
       accept_times.push_back(t);
+      accepted_at.push_back(t);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -526,6 +559,7 @@ package dispatcher_tb_pkg;
       descs[serial].deadline = deadline;
       issued++;
       total_issued++;
+      issued_at.push_back(t);
       batch_serials.push_back(serial);
     endfunction
 
@@ -582,11 +616,11 @@ package dispatcher_tb_pkg;
       regs.allowed(R_CAP + b.alg, t0, b.f, masks);
       mask_zero = 1;
       foreach (masks[i]) begin
-        if (masks[i] == 0) no_engine_possible++;
+        if (masks[i] == 0) no_engine_maybe_at.push_back(b.f);
         if (masks[i] == 0) break;
       end
       foreach (masks[i]) if (masks[i] != 0) mask_zero = 0;
-      if (mask_zero) no_engine_batches++;
+      if (mask_zero) no_engine_at.push_back(b.f);
 
       // credits: what the issue unit certainly counted at its decision
       lo = issued_total[b.engine] - returned_before(b.engine, b.f - 1);
@@ -640,6 +674,93 @@ package dispatcher_tb_pkg;
 
     function int held();
       return accepted - issued;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Status counters
+    // ------------------------------------------------------------------------
+
+    // A ring write of counter c entered the ring; returns the epoch to hand
+    // back with its response
+    function int counter_write(int c, int data, int t);
+      counter_load[c] = data;
+      counter_from[c] = t;
+      counter_cert[c] = NEVER;
+      return epoch;
+    endfunction
+
+    function void counter_written(int c, int write_epoch, int t);
+      if (write_epoch == epoch) counter_cert[c] = t;
+    endfunction
+
+    function int count_after(int times[$], int t);
+      int n;
+      n = 0;
+      foreach (times[i]) if (times[i] > t) n++;
+      return n;
+    endfunction
+
+    // Events certainly after the load of c, and those possibly after it
+    function int first_certain(int c);
+      return counter_cert[c] == NEVER ? NEVER : counter_cert[c] + EVENT_SLACK;
+    endfunction
+
+    function int first_possible(int c);
+      return counter_from[c] - EVENT_SLACK;
+    endfunction
+
+    function void check_counter(string label, string name, int c, logic [31:0] value, int certain[$], int possible[$]);
+      logic [31:0] counted;
+      int lo;
+      int hi;
+      counted = value - 32'(counter_load[c]);
+      lo = count_after(certain, first_certain(c));
+      hi = count_after(possible, first_possible(c));
+      $display("SUMMARY %s: %s: %s %08h, loaded %08h, %0d counted, bench %0d to %0d",
+               run_name, label, name, value, counter_load[c], counted, lo, hi);
+      if ($isunknown(value) || counted < 32'(lo) || counted > 32'(hi))
+        fail("counters", $sformatf("%s: %s reads %08h, loaded with %08h, so %0d events counted where the bench saw %0d to %0d",
+                                   label, name, value, counter_load[c], counted, lo, hi));
+    endfunction
+
+    // The three close counters are checked by their sum, because the bench
+    // does not see why a batch closed. A batch closes after its last member
+    // is accepted and before its first beat leaves.
+    function void check_closed(string label, logic [31:0] values[STATUS_COUNTERS]);
+      logic [31:0] counted;
+      int certain;
+      int possible;
+      int lo;
+      int hi;
+      counted  = values[2] - 32'(counter_load[2]);
+      counted  = counted + values[3] - 32'(counter_load[3]);
+      counted  = counted + values[4] - 32'(counter_load[4]);
+      certain  = 0;
+      possible = NEVER;
+      for (int c = 2; c <= 4; c++) begin
+        if (first_certain(c) > certain) certain = first_certain(c);
+        if (first_possible(c) < possible) possible = first_possible(c);
+      end
+      lo = 0;
+      hi = 0;
+      foreach (batches[k]) begin
+        if (batches[k].last_accept > certain) lo++;
+        if (batches[k].f > possible) hi++;
+      end
+      $display("SUMMARY %s: %s: closed by size, deadline, eviction %08h %08h %08h, %0d counted, bench %0d to %0d",
+               run_name, label, values[2], values[3], values[4], counted, lo, hi);
+      if ($isunknown(counted) || counted < 32'(lo) || counted > 32'(hi))
+        fail("counters", $sformatf("%s: close counters %08h %08h %08h, loaded with %08h %08h %08h, so %0d closes counted where the bench saw %0d to %0d batches",
+                                   label, values[2], values[3], values[4], counter_load[2], counter_load[3], counter_load[4],
+                                   counted, lo, hi));
+    endfunction
+
+    function void check_counters(string label, logic [31:0] values[STATUS_COUNTERS]);
+      check_counter(label, "descriptors_accepted", 0, values[0], accepted_at, accepted_at);
+      check_counter(label, "descriptors_issued", 1, values[1], issued_at, issued_at);
+      check_closed(label, values);
+      check_counter(label, "framing_errors", 5, values[5], framing_at, framing_at);
+      check_counter(label, "no_engine_batches", 6, values[6], no_engine_at, no_engine_maybe_at);
     endfunction
 
     // ------------------------------------------------------------------------

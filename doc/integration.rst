@@ -1,0 +1,556 @@
+=================================================
+Batch Coalescing Dispatcher: Integration
+=================================================
+
+1 Design
+========
+
+The dispatcher is a hard block of the storage accelerator, closed flat on
+ASAP7 with 34 SRAM macros of the kit. Descriptors from the
+submission-queue fetch unit enter at its west edge, and batches leave for
+the eight engines at its east edge. The register ring, which runs on a
+separate clock, enters at the south edge together with the clocks, the
+resets and the scan ports. The specification describes the function, and
+the interface specification gives the ports and protocols. These notes give
+what the chip needs to place, feed, clock and time the block.
+
+Figures are named by the run that produced them. Sign-off figures come
+from the whole sign-off of commit c3582bc (run record "S03 Whole sign-off:
+PASS"). Figures marked "current build" were read from the views,
+reports and final netlist of the layout that S03 signed off.
+
+The outline is a 4:3 rectangle, fixed at RTL freeze (specification,
+section 12.1). Its main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Die (outline)
+     - 303.21 x 227.34 um, 68,932 um2
+   * - Core
+     - 298.89 x 223.02 um, 66,658 um2, lower left corner at (2.16, 2.16)
+   * - Margin between core and outline
+     - 2.16 um on each side
+   * - Utilization of cells and macros
+     - 62.0% at the start (R06), 65.5% routed (S03)
+   * - Synthesized cells
+     - 81,786 (S03)
+   * - SRAM macros of the kit
+     - 16 ``fakeram_256x128``, 4 ``fakeram7_256x34``, 1
+       ``fakeram_256x64``, 1 ``fakeram7_256x32``, 12
+       ``fakeregfile_64x64``
+   * - Supply
+     - 0.7 V at TT, 0.63 V at SS, 0.77 V at FF
+   * - Orientation
+     - R0, origin at the lower left corner of the outline
+
+The block was placed, routed and signed off in R0 only. A rotation by 90
+degrees would turn the M9 supply straps and the side pins against the
+preferred direction of their layers. Mirrored placements were not checked.
+With the kit's track offsets in the parent, the origin must sit at a
+multiple of 0.048 um in x and y, so that the M4 and M5 pins stay on
+tracks.
+
+2 Pins
+======
+
+The signal pins lie on the outline, 24 nm wide and 84 nm deep, at least
+10 um from the corners. The pins are placed by edge as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 8 30 20
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Span (um)
+     - Spacing
+   * - West
+     - Ingress
+     - 259
+     - M4
+     - y 10.38 to 216.92
+     - 0.80 um
+   * - East
+     - Issue and credit
+     - 296
+     - M4
+     - y 10.33 to 216.97
+     - 0.70 um
+   * - South
+     - Ring, clocks, resets, scan
+     - 171
+     - M5
+     - x 10.08 to 291.95
+     - by group
+
+On the west and east edges the data buses run from bit 0 at the south end,
+and the control pins sit between their two halves. ``sq_valid``,
+``sq_ready`` and ``sq_last`` lie at y 112.86 to 114.49, and the issue
+control, deadline and ``crd_return`` pins at y 100.00 to 127.31.
+
+The south edge holds four groups, listed below from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Group
+     - Ports
+     - x (um)
+   * - Ring
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``,
+       ``ring_in_data[63:0]``, ``ring_out_valid``, ``ring_out_ready``,
+       ``ring_out_data[63:0]``, ``scan_in[16]``, ``scan_out[16]``
+     - 10.08 to 37.84
+   * - Scan enable
+     - ``scan_en``
+     - 45.42
+   * - Scan chains of ``clk``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, in chain order
+     - 70.76 to 291.95
+   * - Clock and reset
+     - ``rst_n``, ``clk``
+     - 172.76, 180.78
+
+``ring_clk`` and ``ring_rst_n`` are the westmost pins of the ring group, at
+x 10.09 and 10.33. ``clk`` enters at the mouth of the channel of store
+pair 2, in the middle of the south macro row, where its tree starts. The
+chain pins of ``clk`` are spread over the other channel mouths and the
+east strip, and ``rst_n`` and ``clk`` stand between the pins of chains 6
+and 7.
+
+3 Keep-outs
+===========
+
+Inside the block, signals are routed on M1 to M7 only, and M8 and M9 carry
+the supply mesh and nothing else. The abstract obstructs all layers from
+M1 to M9 over the whole outline, the threshold-voltage layers included.
+The parent therefore routes no signal and no supply across the block. It
+reaches the signal pins from outside the outline on M4 and M5, and the
+supply from the bump layer above M9 (section 4).
+
+The margin of 2.16 um between core and outline holds no cells or rows and
+is the block's halo. The parent needs no halo of its own around the block
+and can place cells up to the outline. No DRC of the block inside a parent
+was run.
+
+4 Power
+=======
+
+4.1 Supply pins
+---------------
+
+The supply pins are the M9 straps of the block's mesh. Followpin rails on
+M1 and M2 reach a mesh of horizontal M8 and vertical M9 straps through M5
+straps, and each macro has M5 straps of its own (specification, section
+13). The M9 straps are listed below, in block coordinates (current build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 34 24
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Centre lines, x (um)
+     - Span, y (um)
+   * - ``VDD``
+     - M9
+     - 55
+     - 1.6 um
+     - 6.21 to 297.81, pitch 5.4
+     - 2.15 to 225.19
+   * - ``VSS``
+     - M9
+     - 56
+     - 1.6 um
+     - 3.51 to 300.51, pitch 5.4
+     - 2.15 to 225.71
+
+4.2 Bumps and feed points
+-------------------------
+
+The static drop of section 4.3 assumes bump pads of about 16 um, 27 for
+``VDD`` and 28 for ``VSS``. Pads of the two rails alternate 25 um apart
+along five rows 50 um apart, and each row is shifted by 25 um from the one
+below, so each rail keeps a 50 um pitch along a row. A ``VDD`` and a
+``VSS`` pad stand over each heap column pair at the east end, where the
+power density is highest. The pad centres are listed below, in block
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Rows, y (um)
+     - ``VDD`` pads, x (um)
+     - ``VSS`` pads, x (um)
+   * - 13.67, 113.67, 213.67
+     - 54.63 to 254.63, pitch 50 (5 a row)
+     - 29.63 to 279.63, pitch 50 (6 a row)
+   * - 63.67, 163.67
+     - 29.63 to 279.63, pitch 50 (6 a row)
+     - 54.63 to 254.63, pitch 50 (5 a row)
+
+Sign-off takes as ideal sources four points on each M9 strap of the rail
+under a pad, 2 um and 6 um either side of the pad centre in y. That gives
+280 points for ``VDD`` and 296 for ``VSS``. ``make power-sources``
+generates them from the routed layout into
+``signoff/power_sources.toml``, which is committed because sign-off reads
+it. The parent must land its bumps on these places, or the drop below no
+longer holds.
+
+4.3 Static drop
+---------------
+
+The specification allows a static drop of 2% on each rail, 14 mV at 0.7 V,
+and in a hierarchy the drops of the levels add. The block's drop was
+computed with ideal supplies at the feed points, so the parent's share is
+what is left of 2%. Both are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 38 28
+
+   * - Rail
+     - Block (S03, estimate)
+     - Worst point
+     - Left for the parent
+   * - ``VDD``
+     - 1.76%, 12.3 mV
+     - Clock leaf buffer in the south-east corner, (290.25, 4.05)
+     - 0.24%, 1.7 mV
+   * - ``VSS``
+     - 1.39%, 9.76 mV
+     - Heap macro of class 1, level 5, (278.88, 155.06)
+     - 0.61%, 4.2 mV
+
+The parent's share must cover the bumps, the vias onto the M9 straps and
+any part of the chip's supply network that counts against the same
+limit. The share on ``VDD`` is small, so the bump positions of section 4.2
+matter. The drop was computed at 263.1 mW at TT on the sustained workload
+(S03), about 376 mA on each rail, of which 215.3 mW is in the macros. Both
+figures are estimates (section 9).
+
+5 Clocks
+========
+
+The block has two clocks, asynchronous to each other, both at the south
+edge. Neither is divided or forwarded, and the only crossings are the two
+ring FIFOs inside the block (specification, section 3.1). The clock pins
+are listed below, with their capacitance from the Liberty views (current
+build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 25 25
+
+   * - Clock
+     - Functional frequency
+     - Pin x (um)
+     - Capacitance, SS and FF
+     - Driver assumed
+   * - ``clk``
+     - 1.1 GHz (909 ps)
+     - 180.78
+     - 14.96 fF, 15.42 fF
+     - ``BUFx8_ASAP7_75t_R``
+   * - ``ring_clk``
+     - 200 MHz (5 ns)
+     - 10.09
+     - 5.99 fF, 6.45 fF
+     - ``BUFx8_ASAP7_75t_R``
+
+The port budgets of section 6 count from the mean clock arrival at the
+block's registers, not from the clock pin. The parent's tree must bring
+its port registers' clock to that arrival, or count the difference into
+its side of each budget. The table below gives the insertion latency
+that the Liberty views carry (current build, rising edge, 10 ps input
+transition) and the mean arrival that sign-off measured (S03). The views
+count from the clock pin. Sign-off counts from the clock source through
+the assumed driver. No typical view is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Views, shortest (ps)
+     - Views, longest (ps)
+     - Mean arrival (ps)
+   * - ``clk``
+     - SS
+     - 211.0
+     - 289.1
+     - 250.9
+   * - ``clk``
+     - TT
+     - none
+     - none
+     - 187.4
+   * - ``clk``
+     - FF
+     - 129.7
+     - 172.7
+     - 152.5
+   * - ``ring_clk``
+     - SS
+     - 79.5
+     - 87.7
+     - 92.4
+   * - ``ring_clk``
+     - TT
+     - none
+     - none
+     - 68.3
+   * - ``ring_clk``
+     - FF
+     - 49.6
+     - 55.1
+     - 54.9
+
+The port registers lie within 10.3 ps of the mean at each corner (S03).
+The macros' clock pins are not among the sinks that the views count. The
+latest of them, on a heap macro, has a latency of 321.6 ps at the slow
+corner (current build, clock report of the ECO stage).
+
+6 Port budgets
+==============
+
+A port's budget is the external delay that the parent may take, counted
+from the mean clock arrival of section 5. The block meets its timing at
+the corners of the specification with these budgets (S03). They are listed
+below for functional mode, with one row for scan shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Ports (inputs, then outputs)
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``sq_valid``, ``sq_data``, ``sq_last``, then ``sq_ready``
+     - ``clk``
+     - 590 ps
+     - 590 ps
+   * - ``crd_return``
+     - ``clk``
+     - 410 ps
+     -
+   * - ``iss_valid``, ``iss_engine``, ``iss_data``, ``iss_beat``,
+       ``iss_batch_end``, ``iss_class``, ``iss_deadline``
+     - ``clk``
+     -
+     - 410 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``, then
+       ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, then ``scan_out[15:0]``
+     - ``clk``
+     - 454.5 ps
+     - 454.5 ps
+   * - ``ring_rst_n``, ``scan_in[16]``, then ``scan_out[16]``
+     - ``ring_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - All ports, scan shift mode
+     - both at 10 ns
+     - 5 ns
+     - 5 ns
+
+The minimum delay is 0 on all ports. Inputs other than the clocks are
+taken as driven by a ``BUFx4_ASAP7_75t_R``, and outputs as loaded with
+5 fF. A parent with a weaker driver or a larger load must take the
+difference from its side of the budget.
+
+``scan_en`` also reaches the ``ring_clk`` scan flops. That path is bounded
+by a maximum delay of one ``clk`` period (909 ps) and is not timed against
+``ring_clk``, so ``scan_en`` must be stable around the ``ring_clk`` edges
+at which the ``ring_clk`` chain shifts or captures.
+
+7 Resets
+========
+
+7.1 Reset pins
+--------------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain, both
+active low. Each pin is asynchronous and enters a synchronizer in its
+own domain (specification, section 3.2). The synchronizer has three
+flops, so both assertion and release take effect three edges of its clock
+after the pin changes. The clock must run while its reset is low, and a
+pulse must last at least two cycles of its clock. The port flops are
+cleared on the fourth edge, and after power-up the outputs are unknown
+until then. The two resets can be asserted and released in any order.
+
+After ``rst_n`` is released, the block runs an initialization sweep of 256
+``clk`` cycles. ``sq_ready``, ``iss_valid``, ``ring_in_ready`` and
+``ring_out_valid`` stay low until it ends, and ``crd_return`` is ignored
+(interface specification, section 6).
+
+7.2 Rules for the neighbours
+----------------------------
+
+In normal operation each engine's input queue must hold at least eight
+descriptors and at least its credit limit, which is 16 after reset
+(interface specification, section 4.2).
+
+After ``rst_n`` the block holds nothing. Descriptors, batches and credit
+counts are dropped, and the ring registers return to their reset values.
+The neighbours must follow it as listed below.
+
+- Each engine's input queue is emptied, because the credit counts
+  restart at 0.
+- No engine returns a credit for a descriptor received before the reset.
+  Returns are ignored only until the sweep ends, and a later one would be
+  taken from the new count.
+- The fetch unit restarts its stream at a descriptor boundary. A beat held
+  on the ingress port across the release is taken in the first cycle that
+  ``sq_ready`` rises, and a held beat with ``sq_last`` high is dropped.
+- The ring's sender reloads the configuration.
+
+The engines and the fetch unit share ``rst_n`` with the block, which meets
+the first three rules.
+
+After ``ring_rst_n`` alone, the frames in flight on the ring are lost and
+get no response, so the sender must not wait for them. A write among them
+may or may not have taken effect, and software reads back or rewrites what
+it was loading. ``ring_in_ready`` and ``ring_out_valid`` stay low until
+both domains are out of reset. Dispatching goes on with the configuration
+held, and the ingress, issue and credit ports are not affected.
+
+8 Scan
+======
+
+The layout flow swaps the flops for scan flops after the floorplan and
+stitches them by location after global placement. The RTL carries the scan
+ports only, with ``scan_out`` tied low, so a chip simulation on RTL sees no
+chains. In shift mode both clocks run at 100 MHz from the tester and
+``scan_en`` is held at 1. ``scan_en`` also drives the test enable of the
+clock gates, so all flops shift. Capture uses the functional clocks and is
+not a separate timing mode (specification, section 3.4).
+
+There are 17 chains, 16 on ``clk`` and one on ``ring_clk``, so no chain
+crosses a clock. Their lengths, counted in the stitch report and the final
+netlist, are listed below (current build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` after a full shift
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 1,228
+     - the pattern as shifted in
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - ``clk``
+     - 1,229
+     - the pattern inverted
+   * - 16
+     - ``ring_clk``
+     - 417
+     - the pattern inverted
+
+The 20,073 scan flops have an inverting output only (QN), and each flop's
+serial input takes the previous flop's QN. A bit shifted in is therefore
+held true in the first flop of a chain, inverted in the second, and so on
+alternately, and a chain of odd length returns its pattern inverted. The
+inverters that timing repair put into the chains come in pairs within each
+link, so they change no polarity. The longest chain takes 1,229 shifts,
+12.3 us at 100 MHz. A scan shift simulation of the routed netlist passed
+a pattern through all 17 chains in the clean rebuild through the ECO
+stage that S03 records.
+
+In functional mode ``scan_en`` must be held at 0, and the ``scan_in``
+pins must be driven. Each chain ends on a flop that the synchronous reset
+clears or that only such flops feed, so ``scan_out`` is known from the end
+of reset on (specification, section 11).
+
+9 Estimates
+===========
+
+The kit's SRAM macros have a Liberty view at the typical corner only, with
+read data 218 ps after the clock and 50 ps setup and hold. That view serves
+the slow and fast corners too, derated by 10% either way. The following
+figures rest on it and are estimates:
+
+- every path that starts or ends at a macro, among them the worst setup
+  path of the block, +6.0 ps from a level-7 heap macro's read data into its
+  forwarding compare at SS (S03)
+- the power and the static drop of section 4.3
+
+The port arcs of the block's Liberty views start or end at port flops and
+never at a macro, so the budgets of section 6 do not rest on the macro
+views. When the chip has SRAM views beyond the typical corner, the
+block's timing and drop must be run again with them.
+
+10 Hand-off views
+=================
+
+``make final views`` builds the hand-off views from a checkout. It runs
+the layout through finishing to the merged GDS, then writes each timing
+model and each constraint file in a session of its own. The views land in
+``build/dispatcher/views/`` and, like all layout results, are built and
+not committed. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``dispatcher.gds``
+     - Merged layout. The kit has no layout for the SRAM macros, so they
+       stay empty cells under their kit names, to be filled by the chip's
+       merge.
+   * - LEF
+     - ``dispatcher.lef``
+     - Abstract with the outline, 726 signal pins on M4 and M5, ``VDD``
+       and ``VSS`` on M9, and obstructions of M1 to M9 over the outline
+   * - Liberty
+     - ``dispatcher_slow.lib``, ``dispatcher_fast.lib``
+     - SS at 0.63 V and 100 C, FF at 0.77 V and 0 C, written without
+       driving cells
+   * - Netlist
+     - ``dispatcher.v``
+     - Final netlist with the scan chains, without tap, fill and decap
+       cells
+   * - Physical netlist
+     - ``dispatcher_physical.v``
+     - All cells with their supply pins, for layout checks
+   * - SPEF
+     - ``dispatcher.spef``
+     - Parasitics of the routed layout. The kit has one set of extraction
+       rules, so one SPEF serves both corners.
+   * - SDC
+     - ``dispatcher_func.sdc``, ``dispatcher_shift.sdc``
+     - Constraints of each mode as read on the final layout after the clock
+       tree. The port budgets stand against a reference register at the
+       mean arrival, and the files source nothing.
+
+The feed points of section 4.2 stand in ``signoff/power_sources.toml``.
+
+The RTL change that lets a ring write load a status counter, the frozen
+outline and the new scan chain ends came after the layout that S03 signed
+off, so the figures of S03 do not include them. Sign-off judges the
+flat layout and not the views, and its check of a parent against its
+blocks did not apply to this one-level design. The views were therefore
+not compared with the layout, and no parent has been timed, routed or
+checked with them.

@@ -109,3 +109,21 @@ standard-cell area without taps and fill, in um2.
      - 59
      - 0
      - 15,545
+   * - `r08 <r08_outline_and_scan_ends.rst>`_
+     - db70d6a, frozen outline, repair margins
+     - GDS
+     - +29.2
+     - 0
+     - +6.8
+     - 40
+     - 0
+     - 15,605
+   * - `r09 <r09_overflow_attempts.rst>`_
+     - 2e3f1e7, heap and link channels 15.66 um
+     - global route
+     - -5.2
+     -
+     -
+     - 113
+     -
+     - 15,417

@@ -92,3 +92,36 @@ stitch only reorders chain ends; the netlist change moved the placement.
 
 The overflow varies with the placement (59 to 202 single tracks on M6
 over the macro rows) and is the subject of its own run record.
+
+4 Repair margins
+----------------
+
+With the frozen outline the setup slack after the ECO was +12.4 ps on the
+flow's own extraction, and S03 had measured it 4.8 ps higher in sign-off
+than the flow did. Detailed routing and the sign-off extraction each moved
+the worst paths by 10 to 20 ps either way, so a repair that stops at zero
+leaves no room for either. Setup is now repaired to 30 ps at the clock
+tree, 25 ps at global route and 15 ps in the ECO (commit db70d6a). The
+specification's uncertainty and derates are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup after ECO
+     - Hold after ECO
+     - Overflow after repair
+     - Cell area (um2)
+   * - R08 (commit 30bdc74)
+     - +12.4
+     - +7.4
+     - 202
+     - not recorded
+   * - Margins (commit db70d6a)
+     - +29.2
+     - +6.8
+     - 40
+     - 15,605
+
+The same figures came again from an empty
+build folder at commit b2b59c8 on eight threads.

@@ -127,3 +127,12 @@ standard-cell area without taps and fill, in um2.
      - 113
      -
      - 15,417
+   * - `s04 <s04_clean_signoff.rst>`_
+     - b2b59c8, empty checkout, whole sign-off
+     - sign-off, PASS
+     - +31.2
+     - 0
+     - +6.2
+     - 40
+     - 0
+     - 15,605

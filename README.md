@@ -1,6 +1,6 @@
 # vitosha-bcd: batch coalescing dispatcher
 
-Version 1.0 (release candidate; the release run is still open)
+Version 1.0 (release run of commit d7534c7, runs/release_1_0.rst)
 
 The dispatcher is the block of the storage compression and dedup accelerator
 that feeds its eight engines. It takes 64-byte descriptors from the
@@ -123,6 +123,5 @@ records:
   The row read path merged along the data flow is the next attempt.
 - Mutant survivors 1 (argued equivalent) and 103 (a fourth queued append,
   not reached) are recorded in tb/README.rst.
-- The release run with `signoff run --release` has not been made, so
-  version 1.0 is not yet released or tagged.
+- The release run passed on commit d7534c7 (tag v1.0).
 - The views were built and read but not timed or placed in a parent.

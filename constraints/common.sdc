@@ -21,6 +21,11 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# The issue data registers sit far from their east-edge pins. Without this
+# limit the longest wires reached the pins with 400 ps edges at SS, and the
+# timing models lumped those wires into the pin capacitance.
+set_max_transition 150 [all_outputs]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -50,7 +50,7 @@ FLOW_COMMON    := flow/common.tcl flow/settings.tcl constraints/func.sdc constra
 STAMP           = python3 flow/stamp.py
 FLOORPLAN_LEFS := $(foreach lef,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef),--lef $(lef))
 
-.PHONY: all cells synth floorplan pdn place cts global-route route eco final views picture \
+.PHONY: all cells synth floorplan pdn place cts global-route route eco final views views-compare picture \
         power-sources check-cells check-cells-cases check-floorplan check-floorplan-cases \
         check-route check-route-cases early test signoff clean FORCE
 all: place
@@ -163,6 +163,19 @@ $(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc
 	$(VIEW_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_$*.log 2>&1
 
+# Port timing of the timing models in a wrapper that stands for the parent,
+# against the layout's mean register arrival: setup at SS, hold at FF
+views-compare: $(RUN)/reports/views_compare_slow.txt $(RUN)/reports/views_compare_fast.txt
+
+.PRECIOUS: $(RUN)/reports/views_arrival_%.txt
+
+$(RUN)/reports/views_arrival_%.txt: $(VIEWS_DIR)/$(DESIGN)_slow.lib flow/views_compare.tcl
+	$(VIEW_ENV) STEP=arrival CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(LOGS)/14_views_arrival_$*.log 2>&1
+
+$(RUN)/reports/views_compare_%.txt: $(RUN)/reports/views_arrival_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib
+	$(VIEW_ENV) STEP=model CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(LOGS)/14_views_compare_$*.log 2>&1
+	grep '^views_compare' $(LOGS)/14_views_compare_$*.log > $@
+
 power-sources: $(POWER_SOURCES)
 
 $(POWER_SOURCES): $(FINAL_DEF) flow/power_sources.py
@@ -244,7 +257,7 @@ test:
 # project's own checks. Outside CI.
 signoff:
 	rm -rf $(RUN) $(CELLS)
-	$(MAKE) final views picture power-sources
+	$(MAKE) final views views-compare picture power-sources
 	$(MAKE) check-cells check-floorplan check-route
 	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
 	  $(foreach macro,$(MACROS),--macro $(macro)) $(FINAL_DEF)

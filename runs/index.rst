@@ -136,3 +136,21 @@ standard-cell area without taps and fill, in um2.
      - 40
      - 0
      - 15,605
+   * - `r10 <r10_views_against_signoff.rst>`_
+     - 4c84ca7 rebuilt, whole sign-off, models' port timing
+     - sign-off, PASS (record 17 of 17)
+     - +31.2
+     - 0
+     - +6.2
+     - 40
+     - 0
+     - 15,605
+   * - `s05 <s05_port_transition_signoff.rst>`_
+     - 9da0d84, empty checkout, whole sign-off
+     - sign-off, PASS
+     - +26.5
+     - 0
+     - +3.3
+     - 57
+     - 0
+     - 15,521

@@ -1,16 +1,16 @@
 name,figure,value
 dispatcher,bench_ingress_cycles_per_descriptor,2
 dispatcher,bench_issue_cycles_per_descriptor,2
-dispatcher,cell_area_um2,15604.5
+dispatcher,cell_area_um2,15521.5
 dispatcher,core_area_um2,66658.4
 dispatcher,die_area_um2,68931.8
 dispatcher,excepted_endpoints,1426
 dispatcher,exceptions,7
-dispatcher,hold_slack_ns,0.006248
+dispatcher,hold_slack_ns,0.003321
 dispatcher,max_delays_ns,0.909
 dispatcher,period_ns,0.909
-dispatcher,power_mw,263.85
-dispatcher,setup_slack_ns,0.031202
+dispatcher,power_mw,263.142
+dispatcher,setup_slack_ns,0.02652
 dispatcher,synth_cells,82305
 dispatcher,timed_endpoints,109469
-dispatcher,wire_length_um,1.09476e+06
+dispatcher,wire_length_um,1.08441e+06

@@ -15,9 +15,10 @@ the interface specification gives the ports and protocols. These notes give
 what the chip needs to place, feed, clock and time the block.
 
 Figures are named by the run that produced them. Sign-off figures come
-from the whole sign-off of commit c3582bc (run record "S03 Whole sign-off:
-PASS"). Figures marked "current build" were read from the views,
-reports and final netlist of the layout that S03 signed off.
+from the whole sign-off of commit 9da0d84 from an empty checkout (run
+record "S05 Sign-off of record with the port transition limit"). Figures
+marked "current build" were read from the views, reports and final netlist
+of the layout that S05 signed off.
 
 The outline is a 4:3 rectangle, fixed at RTL freeze (specification,
 section 12.1). Its main figures are listed below.
@@ -35,9 +36,9 @@ section 12.1). Its main figures are listed below.
    * - Margin between core and outline
      - 2.16 um on each side
    * - Utilization of cells and macros
-     - 62.0% at the start (R06), 65.5% routed (S03)
+     - 62.1% at the start, 65.5% routed (S05)
    * - Synthesized cells
-     - 81,786 (S03)
+     - 82,305 (S05)
    * - SRAM macros of the kit
      - 16 ``fakeram_256x128``, 4 ``fakeram7_256x34``, 1
        ``fakeram_256x64``, 1 ``fakeram7_256x32``, 12
@@ -220,23 +221,23 @@ what is left of 2%. Both are listed below.
    :widths: 12 22 38 28
 
    * - Rail
-     - Block (S03, estimate)
+     - Block (S05, estimate)
      - Worst point
      - Left for the parent
    * - ``VDD``
-     - 1.76%, 12.3 mV
-     - Clock leaf buffer in the south-east corner, (290.25, 4.05)
-     - 0.24%, 1.7 mV
+     - 1.72%, 12.1 mV
+     - Cell in the south-east corner, (290.60, 4.05)
+     - 0.28%, 1.9 mV
    * - ``VSS``
-     - 1.39%, 9.76 mV
-     - Heap macro of class 1, level 5, (278.88, 155.06)
-     - 0.61%, 4.2 mV
+     - 1.53%, 10.7 mV
+     - Cell beside the heap column at the east end, (285.04, 172.26)
+     - 0.47%, 3.3 mV
 
 The parent's share must cover the bumps, the vias onto the M9 straps and
 any part of the chip's supply network that counts against the same
 limit. The share on ``VDD`` is small, so the bump positions of section 4.2
 matter. The drop was computed at 263.1 mW at TT on the sustained workload
-(S03), about 376 mA on each rail, of which 215.3 mW is in the macros. Both
+(S05), about 376 mA on each rail, of which 215.2 mW is in the macros. Both
 figures are estimates (section 9).
 
 5 Clocks
@@ -260,12 +261,12 @@ build).
    * - ``clk``
      - 1.1 GHz (909 ps)
      - 180.78
-     - 14.96 fF, 15.42 fF
+     - 15.89 fF, 16.35 fF
      - ``BUFx8_ASAP7_75t_R``
    * - ``ring_clk``
      - 200 MHz (5 ns)
      - 10.09
-     - 5.99 fF, 6.45 fF
+     - 7.43 fF, 7.89 fF
      - ``BUFx8_ASAP7_75t_R``
 
 The port budgets of section 6 count from the mean clock arrival at the
@@ -273,7 +274,7 @@ block's registers, not from the clock pin. The parent's tree must bring
 its port registers' clock to that arrival, or count the difference into
 its side of each budget. The table below gives the insertion latency
 that the Liberty views carry (current build, rising edge, 10 ps input
-transition) and the mean arrival that sign-off measured (S03). The views
+transition) and the mean arrival that sign-off measured (S05). The views
 count from the clock pin. Sign-off counts from the clock source through
 the assumed driver. No typical view is built.
 
@@ -288,46 +289,47 @@ the assumed driver. No typical view is built.
      - Mean arrival (ps)
    * - ``clk``
      - SS
-     - 211.0
-     - 289.1
-     - 250.9
+     - 205.9
+     - 278.2
+     - 244.7
    * - ``clk``
      - TT
      - none
      - none
-     - 187.4
+     - 182.9
    * - ``clk``
      - FF
-     - 129.7
-     - 172.7
-     - 152.5
+     - 127.4
+     - 167.7
+     - 149.2
    * - ``ring_clk``
      - SS
-     - 79.5
-     - 87.7
-     - 92.4
+     - 79.1
+     - 87.2
+     - 94.0
    * - ``ring_clk``
      - TT
      - none
      - none
-     - 68.3
+     - 69.6
    * - ``ring_clk``
      - FF
-     - 49.6
-     - 55.1
-     - 54.9
+     - 49.8
+     - 55.0
+     - 55.9
 
-The port registers lie within 10.3 ps of the mean at each corner (S03).
-The macros' clock pins are not among the sinks that the views count. The
-latest of them, on a heap macro, has a latency of 321.6 ps at the slow
-corner (current build, clock report of the ECO stage).
+The port registers lie within 13.3 ps of the mean at each corner, and the
+skew between registers is 23.1 ps (S05). The macros' clock pins are not
+among the sinks that the views count. The latest of them, on a heap macro,
+has a latency of 310.9 ps at the slow corner (current build, clock report
+of the ECO stage).
 
 6 Port budgets
 ==============
 
 A port's budget is the external delay that the parent may take, counted
 from the mean clock arrival of section 5. The block meets its timing at
-the corners of the specification with these budgets (S03). They are listed
+the corners of the specification with these budgets (S05). They are listed
 below for functional mode, with one row for scan shift mode.
 
 .. list-table::
@@ -372,7 +374,34 @@ below for functional mode, with one row for scan shift mode.
 The minimum delay is 0 on all ports. Inputs other than the clocks are
 taken as driven by a ``BUFx4_ASAP7_75t_R``, and outputs as loaded with
 5 fF. A parent with a weaker driver or a larger load must take the
-difference from its side of the budget.
+difference from its side of the budget. Every output leaves the block
+with a transition of at most 150 ps at SS (82 ps worst, S05).
+
+The block's slack against these budgets is listed below by interface
+(S05, setup at SS and hold at FF, in ps). The ingress inputs have the
+least hold margin, 3.3 ps on ``sq_data[138]`` and at least 10.7 ps on the
+others. A parent must therefore bring its ingress data no earlier than
+the minimum delay of 0, counted from the mean arrival at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup
+     - Hold
+   * - Ingress inputs, ``sq_ready``
+     - +50.8, +170.5
+     - +3.3, +45.1
+   * - ``crd_return``, issue outputs
+     - +261.0, +85.2
+     - +19.2, +53.8
+   * - Ring inputs, ring outputs
+     - +1,852.8, +2,131.5
+     - +11.2, +48.3
+   * - Reset and scan inputs, ``scan_out``
+     - +26.5, +141.3
+     - +11.6, +60.9
 
 ``scan_en`` also reaches the ``ring_clk`` scan flops. That path is bounded
 by a maximum delay of one ``clk`` period (909 ps) and is not timed against
@@ -473,8 +502,7 @@ alternately, and a chain of odd length returns its pattern inverted. The
 inverters that timing repair put into the chains come in pairs within each
 link, so they change no polarity. The longest chain takes 1,229 shifts,
 12.3 us at 100 MHz. A scan shift simulation of the routed netlist passed
-a pattern through all 17 chains in the clean rebuild through the ECO
-stage that S03 records.
+a pattern through all 17 chains of the final netlist of S05.
 
 In functional mode ``scan_en`` must be held at 0, and the ``scan_in``
 pins must be driven. Each chain ends on a flop that the synchronous reset
@@ -489,9 +517,9 @@ read data 218 ps after the clock and 50 ps setup and hold. That view serves
 the slow and fast corners too, derated by 10% either way. The following
 figures rest on it and are estimates:
 
-- every path that starts or ends at a macro, among them the worst setup
-  path of the block, +6.0 ps from a level-7 heap macro's read data into its
-  forwarding compare at SS (S03)
+- every path that starts or ends at a macro, among them the worst
+  register path of the block, +29.0 ps from a class 3 level-7 heap macro's
+  read data into the level-6 read address at SS (S05)
 - the power and the static drop of section 4.3
 
 The port arcs of the block's Liberty views start or end at port flops and
@@ -547,10 +575,65 @@ not committed. They are listed below.
 
 The feed points of section 4.2 stand in ``signoff/power_sources.toml``.
 
-The RTL change that lets a ring write load a status counter, the frozen
-outline and the new scan chain ends came after the layout that S03 signed
-off, so the figures of S03 do not include them. Sign-off judges the
-flat layout and not the views, and its check of a parent against its
-blocks did not apply to this one-level design. The views were therefore
-not compared with the layout, and no parent has been timed, routed or
-checked with them.
+``make views-compare`` times each Liberty model alone in a wrapper that
+stands for the parent. The wrapper counts the budgets of section 6 from
+the mean register arrival of the layout at the same corner, and takes
+setup from the slow model and hold from the fast one. The differences from
+sign-off's slack at the same ports (S05, model minus sign-off, positive
+where the model is more optimistic) are listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Ports
+     - Count
+     - Setup, median and range
+     - Hold, median and range
+   * - Ingress inputs
+     - 258
+     - +19.0 (+15.5 to +30.3)
+     - +13.0 (+2.7 to +16.3)
+   * - ``crd_return``
+     - 8
+     - +19.9 (+15.6 to +21.4)
+     - +12.0 (+10.2 to +13.2)
+   * - Issue outputs
+     - 288
+     - +2.8 (-4.4 to +19.7)
+     - +1.9 (-3.8 to +6.5)
+   * - ``sq_ready``
+     - 1
+     - -2.3
+     - -1.1
+   * - Ring inputs
+     - 65
+     - +9.5 (-8.5 to +10.2)
+     - +4.7 (+4.4 to +5.5)
+   * - Ring outputs
+     - 66
+     - +2.8 (+0.3 to +7.3)
+     - +2.3 (+1.2 to +4.3)
+   * - Reset and scan inputs
+     - 20
+     - +20.0 (+8.6 to +31.6)
+     - +12.6 (+5.0 to +19.9)
+   * - ``scan_out``
+     - 17
+     - +1.6 (-1.8 to +10.2)
+     - +1.7 (-2.5 to +4.6)
+
+The outputs agree within a few ps. The inputs read better in the wrapper.
+The paths read in run record R10 show the cause. Sign-off launches the
+parent's data from the reference register's late arrival for setup and its
+early arrival for hold, with 5% OCV on that clock path. A parent that
+derates its own clock tree in the same way sees that margin go. Where it
+does not, it should keep 32 ps of setup and 20 ps of hold on the block's
+inputs against the models.
+``ring_in_data[62]`` has no arc, because that bit drives no logic. Run
+record R10 gives the comparison before the port transition limit.
+
+Sign-off judges the flat layout and not the views, and its check of a
+parent against its blocks did not apply to this one-level design. No
+parent has been placed, routed or timed with its own clock tree against
+the views.

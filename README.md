@@ -1,6 +1,6 @@
 # vitosha-bcd: batch coalescing dispatcher
 
-Version 1.0 (release run of commit d7534c7, runs/release_1_0.rst)
+Version 1.0 (release record in runs/release_1_0.rst)
 
 The dispatcher is the block of the storage compression and dedup accelerator
 that feeds its eight engines. It takes 64-byte descriptors from the
@@ -23,37 +23,39 @@ pins on the south edge. The routed layout is in [doc/layout.png](doc/layout.png)
 ## Targets and results
 
 The table gives each target of the specification against the result of the
-sign-off of record, run S04 on commit b2b59c8 from an empty checkout
-(runs/s04_clean_signoff.rst). It gave **SIGNOFF PASS** in both modes at every corner, with 28 checks passed and six not applicable.
+sign-off of record, run S05 on commit 9da0d84 from an empty checkout
+(runs/s05_port_transition_signoff.rst). It gave **SIGNOFF PASS** in both
+modes at every corner, with 28 checks passed and six not applicable.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +31.2 ps | S04 |
-| Clock `ring_clk` | 200 MHz, asynchronous | met | S04 |
-| Hold | SS and FF, both modes | +6.2 ps | S04 |
-| Scan shift mode | 100 MHz, 17 chains | met; every chain shifts (own script) | S04 |
-| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | S04 (bench, workload run) |
-| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | S04 (bench, workload run) |
-| Join latency | at most 5 cycles after the last beat | met (RTL assertion in every bench run) | S04 |
-| Issue latency | at most 6 cycles after the decision | met (RTL assertion in every bench run) | S04 |
-| Ingress budget | 590 ps in and out | +59.1 ps in, +123.2 ps out | S04 |
-| Issue and credit budget | 410 ps in and out | +240.4 ps in, +100.8 ps out | S04 |
-| Size | about 82,000 cells | 82,305 synthesized at `OPEN_SLOTS` = 16 | S04 |
-| Outline | 4:3, 62% starting utilization | die 303.21 x 227.34 um (frozen), 62.1% at start | S04 |
-| Static IR drop | at most 2% per rail | 1.74% VDD, 1.40% VSS (estimate) | S04 |
-| DRC | no rule beyond a stock block's | none (143 of 713 windows sampled) | S04 |
-| LVS, routing | clean | clean | S04 |
-| Cell list | no instance outside the approved list | 0 outside | S04, own script |
-| SLVT share | at most 28% of instances | 12.1% | S04, own script |
-| Power | recomputed from the workload | 263.9 mW at TT (estimate) | S04 |
+| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +26.5 ps | S05 |
+| Clock `ring_clk` | 200 MHz, asynchronous | met | S05 |
+| Hold | SS and FF, both modes | +3.3 ps | S05 |
+| Scan shift mode | 100 MHz, 17 chains | met; every chain shifts (own script) | S05 |
+| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | S05 (bench, workload run) |
+| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | S05 (bench, workload run) |
+| Join latency | at most 5 cycles after the last beat | met (RTL assertion in every bench run) | S05 |
+| Issue latency | at most 6 cycles after the decision | met (RTL assertion in every bench run) | S05 |
+| Ingress budget | 590 ps in and out | +50.8 ps in, +170.5 ps out | S05 |
+| Issue and credit budget | 410 ps in and out | +261.0 ps in, +85.2 ps out | S05 |
+| Size | about 82,000 cells | 82,305 synthesized at `OPEN_SLOTS` = 16 | S05 |
+| Outline | 4:3, 62% starting utilization | die 303.21 x 227.34 um (frozen), 62.1% at start | S05 |
+| Static IR drop | at most 2% per rail | 1.72% VDD, 1.53% VSS (estimate) | S05 |
+| DRC | no rule beyond a stock block's | none (143 of 713 windows sampled) | S05 |
+| LVS, routing | clean | clean | S05 |
+| Output edges | the block's own limit of 150 ps at SS | 82 ps worst | S05 |
+| Cell list | no instance outside the approved list | 0 outside | S05, own script |
+| SLVT share | at most 28% of instances | 11.2% | S05, own script |
+| Power | recomputed from the workload | 263.1 mW at TT (estimate) | S05 |
 
 Figures that rest on the typical-only SRAM models, among them every path
 through a macro, the power and the drop, are estimates.
 
 ## Threshold-voltage mix
 
-The final netlist of S04 has 105,755 standard-cell instances without tap,
-filler and decap cells: RVT 72.8%, LVT 15.1% and SLVT 12.1%. No instance lies outside the approved list.
+The final netlist of S05 has 104,377 standard-cell instances without tap,
+filler and decap cells: RVT 71.7%, LVT 17.1% and SLVT 11.2%. No instance lies outside the approved list.
 Flops and clock gates are RVT or LVT only, since the cell list removes their
 SLVT versions.
 
@@ -74,6 +76,7 @@ notes are in [doc/integration.rst](doc/integration.rst).
 | Parasitics | `dispatcher.spef` | `make views` | one extraction for both corners |
 | Constraints | `dispatcher_func.sdc` | `make views` | func |
 | Constraints | `dispatcher_shift.sdc` | `make views` | shift |
+| Port timing of the models in a parent wrapper | `build/dispatcher/reports/views_compare_slow.txt`, `_fast.txt` | `make views-compare` | setup at SS, hold at FF |
 
 ## Building and testing
 
@@ -96,8 +99,8 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt
 by `make` from committed files. From an empty checkout, the layout through
-GDS, views and pictures took 6 minutes on eight threads, and the project's
-own checks 2 minutes more (S04).
+GDS, views and pictures took 12.5 minutes on eight threads, the project's
+own checks 3.5 minutes more, and the whole sign-off 57 minutes (S05).
 
 ## Documents
 
@@ -113,15 +116,20 @@ own checks 2 minutes more (S04).
 
 ## Status
 
-The sign-off of record is S04 (commit b2b59c8): SIGNOFF PASS from an
+The sign-off of record is S05 (commit 9da0d84): SIGNOFF PASS from an
 empty checkout, with the project's own checks passing and nothing pending.
 The figures of this README come from that run. Open, and listed in the run
 records:
 
-- The global route leaves 40 single-track overflows over the store rows
-  after repair; the detailed route has no marker (runs/r09_overflow_attempts.rst).
-  The row read path merged along the data flow is the next attempt.
+- The global route leaves 57 single-track overflows over the store rows
+  after repair; the detailed route has no marker (runs/r09_overflow_attempts.rst,
+  runs/s05_port_transition_signoff.rst). The row read path merged along the
+  data flow is the next attempt.
+- The least hold slack is 3.3 ps, on one ingress input at FF. The flow's
+  own timer reads +9.2 ps there, so the ECO stage's hold repair does not
+  reach it.
 - Mutant survivors 1 (argued equivalent) and 103 (a fourth queued append,
   not reached) are recorded in tb/README.rst.
-- The release run passed on commit d7534c7 (tag v1.0).
-- The views were built and read but not timed or placed in a parent.
+- The timing models were timed in a parent wrapper against sign-off
+  (runs/r10_views_against_signoff.rst); no parent has placed, routed or
+  clocked the block.

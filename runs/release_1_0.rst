@@ -25,10 +25,20 @@ the record. The release was therefore run again on the S05 build.
 2 Release run on the S05 layout
 ===============================
 
-The release run takes the S05 build, made from the empty checkout of
-commit 9da0d84, with the tree at the release commit, and runs
-``signoff run signoff/dispatcher.toml --release -j 8``. Its summary lines
-are added to this record in the commit that follows the release commit.
+The release run took the S05 build, made from the empty checkout of
+commit 9da0d84, with the tree at the release commit b969495, and ran
+``signoff run signoff/dispatcher.toml --release -j 8``. It took 58
+minutes on eight cores and compared every figure with the record that S05
+wrote::
+
+   PASS  slack        36 of 36 items passed, 1346 s
+   PASS  ir           2 of 2 items passed, 2442 s
+   PASS  drc          3 of 3 items passed, 3091 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dispatcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The tag v1.0 marks commit b969495. This record and the README's version
+line were added in the commit after it.
 
 3 What was run and what was not
 ===============================

@@ -1,6 +1,6 @@
 # vitosha-bcd: batch coalescing dispatcher
 
-Version 1.0 (release record in runs/release_1_0.rst)
+Version 1.0 (release run of commit b969495, tag v1.0, runs/release_1_0.rst)
 
 The dispatcher is the block of the storage compression and dedup accelerator
 that feeds its eight engines. It takes 64-byte descriptors from the
@@ -130,6 +130,7 @@ records:
   reach it.
 - Mutant survivors 1 (argued equivalent) and 103 (a fourth queued append,
   not reached) are recorded in tb/README.rst.
+- The release run passed on commit b969495 (tag v1.0).
 - The timing models were timed in a parent wrapper against sign-off
   (runs/r10_views_against_signoff.rst); no parent has placed, routed or
   clocked the block.

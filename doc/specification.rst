@@ -929,8 +929,12 @@ below.
      - 722
 
 Synthesis leaves about 30 ps of slack on this path, less than the plan's
-budget. Both figures are estimates, because they rest on the typical-only
-macro model.
+budget. The plan put the level logic in the heap channel, but it is placed
+mostly in the middle band (section 12.2). In the routed layout of run
+record "S05 Sign-off of record with the port transition limit", the worst
+of these paths, from the read data of a class 3 level-7 macro to the
+level-6 read address, keeps +29.0 ps at SS. These figures are estimates,
+because they rest on the typical-only macro model.
 
 A close into class ``c`` waits while heap ``c`` holds 255 entries. With
 four buffer entries per class and 256 records in all, a heap holds at most
@@ -1204,8 +1208,8 @@ listed below, in core coordinates of the placed design.
    * - Middle band
      - full width, y 84.16 to 138.82
      - Open-batch table (west), link macros and link manager (centre),
-       record macro, batch order and issue logic (east), store write and
-       read buses
+       heap level logic, record macro, batch order and issue logic (east),
+       store write and read buses
    * - East strip
      - x 280.90 to 298.89, full height
      - Issue and credit port flops
@@ -1217,17 +1221,64 @@ data and read capture flops. A bank is 49.44 um wide (2 x 16.72 + 16), and
 the four banks of a row take 197.8 um. Adjacent banks abut back to back,
 where neither has pins. A heap column is the three level macros of one
 class stacked to 84 um, level 5 nearest the middle band, and two columns
-face a 15.12 um channel, 31.8 um wide in all. Each heap's level logic sits
-in that channel beside its macros.
+face a 15.12 um channel, 31.8 um wide in all.
 
 The four link macros form two facing pairs with a 15.12 um channel, on the
 south edge of the middle band over the backs of store pairs 0 and 1 and of
 pairs 2 and 3, so that no store channel is capped. The record macro sits at
-the east end of the band with its pins towards the issue logic. Channels
-and strips beside macros that hold cells are at least 15 um wide, because
-ASAP7 rows under 14 um get no taps. South row macros are placed R0 or MY
-and north row macros MX or R180, so every macro's pins face its channel and
-stay on M4.
+the east end of the band with its pins towards the issue logic. South row
+macros are placed R0 or MY and north row macros MX or R180, so every
+macro's pins face its channel and stay on M4.
+
+Channels and strips beside macros that hold cells are at least 15 um wide,
+because ASAP7 rows under 14 um get no taps. Rows stop one site (0.054 um)
+short of every macro edge, and the tap step removes row pieces narrower
+than its 15 um minimum. A 16 um store channel keeps rows of 294 sites
+(15.88 um). The heap and link channels leave 15.12 - 2 x 0.054 = 15.01 um
+(278 sites), and the tap step removed those pieces as well, because it
+counts the halo sites against the minimum. These channels therefore have
+no rows, hold no cells and carry only the routes to the pins of the macros
+that face them.
+
+The heap level logic and the link manager are therefore placed outside
+their channels, mostly in the middle band. In the layout of S05, 55% of
+the heap cells lie in the middle band, 36% in the store channels of pairs
+1 to 3 and 9% in the east strip. About four fifths of the link manager's
+cells lie in the middle band beside the link pair of store pairs 0 and 1,
+and most of the rest in the north store channels.
+
+Heap and link channels widened to 15.66 um were tried and not adopted
+(run record "R09 Overflow over the store rows: attempts"). They leave
+15.66 - 0.108 = 15.55 um (288 sites) and get rows. Placement used the new
+rows and the wire length fell by 3.4%, but the cells placed there pull more
+nets across the heap and link macros, and both the global-route overflow
+and the setup slack became worse. The figures of R09 are listed below. Both
+layouts ran at eight threads, and setup is the worst slack of ``clk`` at
+the slow corner after the repair of the global-route stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 16 18 18
+
+   * - Heap and link channels
+     - Overflow before and after repair
+     - Setup at global route (ps)
+     - Wire length (um)
+     - Cell area (um2)
+   * - 15.12 um, no rows (commit 2e3f1e7)
+     - 96, 40
+     - +19.7
+     - 1,313,214
+     - 15,605
+   * - 15.66 um, with rows
+     - 165, 113
+     - -5.2
+     - 1,268,362
+     - 15,417
+
+The wider channels were taken no further than global route. With regions
+that also held the logic of heap levels 5 to 7 in the wider heap channels,
+the overflow rose to 13,547 tracks and setup after repair fell to -798 ps.
 
 12.3 Pins
 ---------

@@ -52,7 +52,7 @@ FLOORPLAN_LEFS := $(foreach lef,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFOR
 
 .PHONY: all cells synth floorplan pdn place cts global-route route eco final views views-compare picture \
         power-sources check-cells check-cells-cases check-floorplan check-floorplan-cases \
-        check-route check-route-cases early test signoff clean FORCE
+        check-route check-route-cases early test signoff release-1.0 clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -252,11 +252,19 @@ test:
 	$(MAKE) check-route-cases check-route
 	$(MAKE) equiv-layout EQUIV_LAYOUT=$(FLOW_DIR)/10_eco.def
 	python3 scripts/scan_shift.py --def $(FLOW_DIR)/10_eco.def --report $(RUN)/reports/scan_chains.txt
+	$(MAKE) -j 2 eco1
+	$(MAKE) check-ports-cases check-held-cases
+	$(MAKE) equiv-layout EQUIV_LAYOUT=$(ECO_FLOW)/10_eco.def EQUIV_DIR=$(BUILD)/verify_eco1
 
-# Everything from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks. Outside CI.
+# Release 1.0 from a clean checkout to GDS with the project's own checks,
+# its whole sign-off, then the ECO with its checks and sign-off. Outside CI.
 signoff:
-	rm -rf $(RUN) $(CELLS)
+	$(MAKE) release-1.0
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) -j 2 eco1-signoff
+
+release-1.0:
+	rm -rf $(RUN) $(CELLS) $(ECO_RUN)
 	$(MAKE) final views views-compare picture power-sources
 	$(MAKE) check-cells check-floorplan check-route
 	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
@@ -264,9 +272,14 @@ signoff:
 	$(MAKE) equiv equiv-layout EQUIV_LAYOUT=$(FINAL_DEF)
 	python3 scripts/scan_shift.py --def $(FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
 	python3 scripts/reset_x_check.py rtl $(NETLIST) $(FINAL_DIR)/$(DESIGN).v
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf $(RUN) $(CELLS) $(PICTURE_FILE)
+	rm -rf $(RUN) $(CELLS) $(PICTURE_FILE) $(ECO_RUN) $(ECO_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: hold and fanout ECO on the routed 1.0 layout
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
 
 FORCE:

@@ -26,7 +26,24 @@ PORT_TIMING     = env FLOW_HOME=$(FLOW_HOME) LIB_LIST=$(CELLS)/SS.libs PORT_THRE
                   $(TIMER) -threads 4 eco/port_timing.tcl
 EXTRACT         = env FLOW_HOME=$(FLOW_HOME) LIB_LIST=$(CELLS)/SS.libs $(TIMER) -threads $(THREADS) eco/extract.tcl
 
-.PHONY: eco1 eco1-final eco1-views eco1-checks eco1-held eco1-signoff check-ports-cases check-held-cases
+# ----------------------------------------------------------------------------
+# Bench of 1.1: the 1.0 bench with the patch of eco/
+# ----------------------------------------------------------------------------
+
+ECO_SRC        := $(ECO_RUN)/src
+ECO_BENCH      := $(ECO_SRC)/tb/dispatcher_env.sv
+
+$(ECO_BENCH): tb/dispatcher_env.sv eco/bench_append_depth.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - tb/dispatcher_env.sv eco/bench_append_depth.patch > $@
+
+$(ECO_SRC)/design.json: design.json $(ECO_BENCH)
+	sed 's|"tb/dispatcher_env.sv"|"$(ECO_BENCH)"|' design.json > $@
+	grep -q '"$(ECO_BENCH)"' $@
+
+eco1-bench: $(ECO_SRC)/design.json
+
+.PHONY: eco1-bench eco1 eco1-final eco1-views eco1-checks eco1-held eco1-signoff check-ports-cases check-held-cases
 
 eco1: $(ECO_FLOW)/10_eco.def
 
@@ -171,7 +188,7 @@ eco1-held:
 	  --report $(BUILD)/signoff/$(ECO_NAME)/report.json --percent 2 --period 0.909
 
 eco1-signoff:
-	$(MAKE) eco1-final eco1-views
+	$(MAKE) eco1-bench eco1-final eco1-views
 	$(MAKE) eco1-checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-held

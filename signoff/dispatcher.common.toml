@@ -2,8 +2,6 @@
 # dispatcher.common.toml : sign-off settings shared by 1.0 and its ECO
 # ----------------------------------------------------------------------------
 
-design = "design.json"
-
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

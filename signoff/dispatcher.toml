@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/dispatcher.limits.toml", "signoff/power_sources.toml", "signoff/dispatcher.common.toml"]
+design  = "design.json"
 
 # ----------------------------------------------------------------------------
 # Implementation files

@@ -4,6 +4,10 @@
 
 include = ["signoff/dispatcher.limits.toml", "signoff/power_sources.toml", "signoff/dispatcher.common.toml"]
 
+# The bench of 1.1 has one more phase in its credits run, added by a patch
+# in eco/ to a copy, so that the bench of 1.0 stays as it was.
+design  = "build/dispatcher_eco1/src/design.json"
+
 # ----------------------------------------------------------------------------
 # Implementation files
 # ----------------------------------------------------------------------------

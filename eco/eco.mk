@@ -178,7 +178,7 @@ eco1-checks: $(ECO_FINAL_DEF) $(ECO_PORT_TABLES) $(START_PORT_TABLES)
 	  $(foreach macro,$(MACROS),--macro $(macro)) $(ECO_FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --start $(FLOW_DIR)/3_scan_swap.def \
 	  --settings flow/settings.tcl $(FLOORPLAN_LEFS)
-	python3 scripts/scan_shift.py --def $(ECO_FINAL_DEF) --report $(ECO_REPORTS)/scan_chains.txt
+	python3 scripts/scan_shift.py --def $(ECO_FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
 	python3 scripts/reset_x_check.py rtl $(NETLIST) $(ECO_FINAL)/$(DESIGN).v
 	$(MAKE) equiv-layout EQUIV_LAYOUT=$(ECO_FINAL_DEF) EQUIV_DIR=$(BUILD)/verify_eco1
 

@@ -14,11 +14,19 @@ resets and the scan ports. The specification describes the function, and
 the interface specification gives the ports and protocols. These notes give
 what the chip needs to place, feed, clock and time the block.
 
-Figures are named by the run that produced them. Sign-off figures come
-from the whole sign-off of commit 9da0d84 from an empty checkout (run
-record "S05 Sign-off of record with the port transition limit"). Figures
-marked "current build" were read from the views, reports and final netlist
-of the layout that S05 signed off.
+These notes describe release 1.1. It is the routed layout of release 1.0
+with an ECO that put hold buffers in front of the input ends and split
+the nets of more than 63 loads (run record "R11 Input hold and fanout ECO
+on the 1.0 layout"). Ports, pins, outline, clock tree and the place of
+every cell of 1.0 are unchanged.
+
+Figures are named by the run that produced them. Sign-off figures of 1.1
+come from the whole sign-off of the ECO from an empty checkout (run record
+"S06 Sign-off of record of the ECO"), and those that the ECO cannot move,
+such as the clock tree's, from the sign-off of 1.0 (run record "S05
+Sign-off of record with the port transition limit"). Figures marked
+"current build" were read from the views, reports and final netlist of
+the layout that S06 signed off.
 
 The outline is a 4:3 rectangle, fixed at RTL freeze (specification,
 section 12.1). Its main figures are listed below.
@@ -36,7 +44,7 @@ section 12.1). Its main figures are listed below.
    * - Margin between core and outline
      - 2.16 um on each side
    * - Utilization of cells and macros
-     - 62.1% at the start, 65.5% routed (S05)
+     - 62.1% at the start, 65.5% routed (S06)
    * - Synthesized cells
      - 82,305 (S05)
    * - SRAM macros of the kit
@@ -221,7 +229,7 @@ what is left of 2%. Both are listed below.
    :widths: 12 22 38 28
 
    * - Rail
-     - Block (S05, estimate)
+     - Block (S06, estimate)
      - Worst point
      - Left for the parent
    * - ``VDD``
@@ -236,8 +244,8 @@ what is left of 2%. Both are listed below.
 The parent's share must cover the bumps, the vias onto the M9 straps and
 any part of the chip's supply network that counts against the same
 limit. The share on ``VDD`` is small, so the bump positions of section 4.2
-matter. The drop was computed at 263.1 mW at TT on the sustained workload
-(S05), about 376 mA on each rail, of which 215.2 mW is in the macros. Both
+matter. The drop was computed at 263.2 mW at TT on the sustained workload
+(S06), about 376 mA on each rail, of which 215.2 mW is in the macros. Both
 figures are estimates (section 9).
 
 5 Clocks
@@ -319,7 +327,7 @@ the assumed driver. No typical view is built.
      - 55.9
 
 The port registers lie within 13.3 ps of the mean at each corner, and the
-skew between registers is 23.1 ps (S05). The macros' clock pins are not
+skew between registers is 23.1 ps (S05 and S06). The macros' clock pins are not
 among the sinks that the views count. The latest of them, on a heap macro,
 has a latency of 310.9 ps at the slow corner (current build, clock report
 of the ECO stage).
@@ -329,7 +337,7 @@ of the ECO stage).
 
 A port's budget is the external delay that the parent may take, counted
 from the mean clock arrival of section 5. The block meets its timing at
-the corners of the specification with these budgets (S05). They are listed
+the corners of the specification with these budgets (S06). They are listed
 below for functional mode, with one row for scan shift mode.
 
 .. list-table::
@@ -375,13 +383,14 @@ The minimum delay is 0 on all ports. Inputs other than the clocks are
 taken as driven by a ``BUFx4_ASAP7_75t_R``, and outputs as loaded with
 5 fF. A parent with a weaker driver or a larger load must take the
 difference from its side of the budget. Every output leaves the block
-with a transition of at most 150 ps at SS (82 ps worst, S05).
+with a transition of at most 150 ps at SS (82 ps worst in S05, met in S06).
 
 The block's slack against these budgets is listed below by interface
-(S05, setup at SS and hold at FF, in ps). The ingress inputs have the
-least hold margin, 3.3 ps on ``sq_data[138]`` and at least 10.7 ps on the
-others. A parent must therefore bring its ingress data no earlier than
-the minimum delay of 0, counted from the mean arrival at the fast corner.
+(S06, setup at SS and hold at FF in function mode, in ps). Every input
+port keeps at least 21.2 ps of hold at FF in both modes beyond the minimum
+delay of 0 (release 1.0 had 3.3 ps on ``sq_data[138]``). A parent may
+spend up to 15 ps of that on early data or on its clock's skew to the
+block, and keeps the rest as margin.
 
 .. list-table::
    :header-rows: 1
@@ -391,17 +400,17 @@ the minimum delay of 0, counted from the mean arrival at the fast corner.
      - Setup
      - Hold
    * - Ingress inputs, ``sq_ready``
-     - +50.8, +170.5
-     - +3.3, +45.1
+     - +49.3, +170.0
+     - +21.4, +45.1
    * - ``crd_return``, issue outputs
-     - +261.0, +85.2
-     - +19.2, +53.8
+     - +255.8, +84.8
+     - +23.8, +53.8
    * - Ring inputs, ring outputs
      - +1,852.8, +2,131.5
-     - +11.2, +48.3
+     - +21.5, +48.3
    * - Reset and scan inputs, ``scan_out``
-     - +26.5, +141.3
-     - +11.6, +60.9
+     - +27.0, +140.8
+     - +21.2, +60.9
 
 ``scan_en`` also reaches the ``ring_clk`` scan flops. That path is bounded
 by a maximum delay of one ``clk`` period (909 ps) and is not timed against
@@ -502,7 +511,7 @@ alternately, and a chain of odd length returns its pattern inverted. The
 inverters that timing repair put into the chains come in pairs within each
 link, so they change no polarity. The longest chain takes 1,229 shifts,
 12.3 us at 100 MHz. A scan shift simulation of the routed netlist passed
-a pattern through all 17 chains of the final netlist of S05.
+a pattern through all 17 chains of the final netlist of S06.
 
 In functional mode ``scan_en`` must be held at 0, and the ``scan_in``
 pins must be driven. Each chain ends on a flop that the synchronous reset
@@ -519,7 +528,8 @@ figures rest on it and are estimates:
 
 - every path that starts or ends at a macro, among them the worst
   register path of the block, +29.0 ps from a class 3 level-7 heap macro's
-  read data into the level-6 read address at SS (S05)
+  read data into the level-6 read address at SS (S05, not read again in
+  S06)
 - the power and the static drop of section 4.3
 
 The port arcs of the block's Liberty views start or end at port flops and
@@ -530,11 +540,13 @@ block's timing and drop must be run again with them.
 10 Hand-off views
 =================
 
-``make final views`` builds the hand-off views from a checkout. It runs
-the layout through finishing to the merged GDS, then writes each timing
-model and each constraint file in a session of its own. The views land in
-``build/dispatcher/views/`` and, like all layout results, are built and
-not committed. They are listed below.
+``make eco1-final eco1-views`` builds the hand-off views of release 1.1
+from a checkout. It rebuilds the 1.0 layout, runs the ECO on its routed
+database, fills and merges the GDS, then writes each timing model and each
+constraint file in a session of its own. The views land in
+``build/dispatcher_eco1/views/`` and, like all layout results, are built
+and not committed. ``make final views`` still builds those of 1.0 into
+``build/dispatcher/views/``. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -571,16 +583,19 @@ not committed. They are listed below.
      - ``dispatcher_func.sdc``, ``dispatcher_shift.sdc``
      - Constraints of each mode as read on the final layout after the clock
        tree. The port budgets stand against a reference register at the
-       mean arrival, and the files source nothing.
+       mean arrival, and the files source nothing. The fanout limit of 63
+       loads that the ECO's sign-off adds stands in ``eco/fanout.sdc``.
 
 The feed points of section 4.2 stand in ``signoff/power_sources.toml``.
 
-``make views-compare`` times each Liberty model alone in a wrapper that
+``make eco1-views`` also times each Liberty model alone in a wrapper that
 stands for the parent. The wrapper counts the budgets of section 6 from
 the mean register arrival of the layout at the same corner, and takes
 setup from the slow model and hold from the fast one. The differences from
-sign-off's slack at the same ports (S05, model minus sign-off, positive
-where the model is more optimistic) are listed below in ps.
+the slack of the same ports in function mode, timed as sign-off times them
+on the ECO's layout (``eco/check_ports.py`` tables of S06, model minus
+layout, positive where the model is more optimistic), are listed below in
+ps.
 
 .. list-table::
    :header-rows: 1
@@ -592,35 +607,35 @@ where the model is more optimistic) are listed below in ps.
      - Hold, median and range
    * - Ingress inputs
      - 258
-     - +19.0 (+15.5 to +30.3)
-     - +13.0 (+2.7 to +16.3)
+     - +18.5 (+15.0 to +29.8)
+     - +13.0 (+2.7 to +16.2)
    * - ``crd_return``
      - 8
-     - +19.9 (+15.6 to +21.4)
+     - +19.5 (+15.1 to +20.9)
      - +12.0 (+10.2 to +13.2)
    * - Issue outputs
      - 288
-     - +2.8 (-4.4 to +19.7)
+     - +3.3 (-3.9 to +20.1)
      - +1.9 (-3.8 to +6.5)
    * - ``sq_ready``
      - 1
-     - -2.3
-     - -1.1
+     - -1.8
+     - -1.0
    * - Ring inputs
      - 65
-     - +9.5 (-8.5 to +10.2)
-     - +4.7 (+4.4 to +5.5)
+     - +9.4 (-8.5 to +10.0)
+     - +4.8 (+4.5 to +5.5)
    * - Ring outputs
      - 66
-     - +2.8 (+0.3 to +7.3)
-     - +2.3 (+1.2 to +4.3)
+     - +2.8 (+0.3 to +7.2)
+     - +2.2 (+1.2 to +4.2)
    * - Reset and scan inputs
      - 20
-     - +20.0 (+8.6 to +31.6)
-     - +12.6 (+5.0 to +19.9)
+     - +19.1 (+8.5 to +31.0)
+     - +12.7 (+5.0 to +19.9)
    * - ``scan_out``
      - 17
-     - +1.6 (-1.8 to +10.2)
+     - +2.1 (-1.4 to +10.7)
      - +1.7 (-2.5 to +4.6)
 
 The outputs agree within a few ps. The inputs read better in the wrapper.
@@ -629,9 +644,13 @@ parent's data from the reference register's late arrival for setup and its
 early arrival for hold, with 5% OCV on that clock path. A parent that
 derates its own clock tree in the same way sees that margin go. Where it
 does not, it should keep 32 ps of setup and 20 ps of hold on the block's
-inputs against the models.
+inputs against the models. With the minimum delay of 0, the 1.1 models
+show at least 26.2 ps of hold at every input, so that rule leaves the
+parent at least 6 ps of its own.
 ``ring_in_data[62]`` has no arc, because that bit drives no logic. Run
-record R10 gives the comparison before the port transition limit.
+record R10 gives the comparison before the port transition limit. The
+same comparison on the 1.0 layout against S05 differed from this one by
+less than 1 ps in every median.
 
 Sign-off judges the flat layout and not the views, and its check of a
 parent against its blocks did not apply to this one-level design. No

@@ -154,3 +154,21 @@ standard-cell area without taps and fill, in um2.
      - 57
      - 0
      - 15,521
+   * - `r11 <r11_eco1_input_hold.rst>`_
+     - 69c1b68 rebuilt, ECO of 1.1 (5c38570)
+     - ECO, GDS
+     - +23.2
+     - 0
+     - +11.7
+     - not reported
+     - 0
+     - 15,535
+   * - `s06 <s06_eco1_signoff.rst>`_
+     - ead53a3, empty checkout, ECO and its whole sign-off
+     - sign-off, PASS
+     - +27.0
+     - 0
+     - +10.9
+     - not reported
+     - 0
+     - 15,535

@@ -14,3 +14,18 @@ dispatcher,setup_slack_ns,0.02652
 dispatcher,synth_cells,82305
 dispatcher,timed_endpoints,109469
 dispatcher,wire_length_um,1.08441e+06
+dispatcher_eco1,bench_ingress_cycles_per_descriptor,2
+dispatcher_eco1,bench_issue_cycles_per_descriptor,2
+dispatcher_eco1,cell_area_um2,15534.6
+dispatcher_eco1,core_area_um2,66658.4
+dispatcher_eco1,die_area_um2,68931.8
+dispatcher_eco1,excepted_endpoints,1426
+dispatcher_eco1,exceptions,7
+dispatcher_eco1,hold_slack_ns,0.010865
+dispatcher_eco1,max_delays_ns,0.909
+dispatcher_eco1,period_ns,0.909
+dispatcher_eco1,power_mw,263.162
+dispatcher_eco1,setup_slack_ns,0.026977
+dispatcher_eco1,synth_cells,82305
+dispatcher_eco1,timed_endpoints,109469
+dispatcher_eco1,wire_length_um,1.08461e+06

@@ -1,6 +1,6 @@
 # vitosha-bcd: batch coalescing dispatcher
 
-Version 1.0 (release run of commit b969495, tag v1.0, runs/release_1_0.rst)
+Version 1.1 (release run of commit @RELCOMMIT@, runs/release_1_1.rst). Version 1.0: release run of commit b969495 (runs/release_1_0.rst).
 
 The dispatcher is the block of the storage compression and dedup accelerator
 that feeds its eight engines. It takes 64-byte descriptors from the
@@ -22,61 +22,74 @@ pins on the south edge. The routed layout is in [doc/layout.png](doc/layout.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the result of the
-sign-off of record, run S05 on commit 9da0d84 from an empty checkout
-(runs/s05_port_transition_signoff.rst). It gave **SIGNOFF PASS** in both
-modes at every corner, with 28 checks passed and six not applicable.
+The table gives each target of the specification against the sign-off of
+record of each release. Release 1.0 is run S05, on commit 9da0d84 from an
+empty checkout (runs/s05_port_transition_signoff.rst). Release 1.1 is run
+S06, the ECO of runs/r11_eco1_input_hold.rst on the routed 1.0 database,
+built and signed off from an empty checkout of commit ead53a3
+(runs/s06_eco1_signoff.rst). Both gave **SIGNOFF PASS** in both modes at
+every corner.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | 1.0 (S05) | 1.1 (S06) |
 |---|---|---|---|
-| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +26.5 ps | S05 |
-| Clock `ring_clk` | 200 MHz, asynchronous | met | S05 |
-| Hold | SS and FF, both modes | +3.3 ps | S05 |
-| Scan shift mode | 100 MHz, 17 chains | met; every chain shifts (own script) | S05 |
-| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | S05 (bench, workload run) |
-| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | S05 (bench, workload run) |
-| Join latency | at most 5 cycles after the last beat | met (RTL assertion in every bench run) | S05 |
-| Issue latency | at most 6 cycles after the decision | met (RTL assertion in every bench run) | S05 |
-| Ingress budget | 590 ps in and out | +50.8 ps in, +170.5 ps out | S05 |
-| Issue and credit budget | 410 ps in and out | +261.0 ps in, +85.2 ps out | S05 |
-| Size | about 82,000 cells | 82,305 synthesized at `OPEN_SLOTS` = 16 | S05 |
-| Outline | 4:3, 62% starting utilization | die 303.21 x 227.34 um (frozen), 62.1% at start | S05 |
-| Static IR drop | at most 2% per rail | 1.72% VDD, 1.53% VSS (estimate) | S05 |
-| DRC | no rule beyond a stock block's | none (143 of 713 windows sampled) | S05 |
-| LVS, routing | clean | clean | S05 |
-| Output edges | the block's own limit of 150 ps at SS | 82 ps worst | S05 |
-| Cell list | no instance outside the approved list | 0 outside | S05, own script |
-| SLVT share | at most 28% of instances | 11.2% | S05, own script |
-| Power | recomputed from the workload | 263.1 mW at TT (estimate) | S05 |
+| Clock `clk` | 1.1 GHz (909 ps), SS 0.63 V 100 C, 5% OCV | setup +26.5 ps | setup +27.0 ps |
+| Clock `ring_clk` | 200 MHz, asynchronous | met | met |
+| Hold | SS and FF, both modes | +3.3 ps | +10.9 (register path) ps |
+| Input hold at FF | the ECO's own target of 15 ps, both modes | +3.3 ps (+2.9 ps in shift mode, own script) | +21.2 ps (own script) |
+| Scan shift mode | 100 MHz, 17 chains | met; every chain shifts (own script) | met; every chain shifts (own script) |
+| Ingress throughput | at most 2.0 cycles per descriptor | 2.0 | 2.0 |
+| Issue throughput | at most 2.0 cycles per descriptor | 2.0 | 2.0 |
+| Join latency | at most 5 cycles after the last beat | met (RTL assertion in every bench run) | met |
+| Issue latency | at most 6 cycles after the decision | met (RTL assertion in every bench run) | met |
+| Ingress budget | 590 ps in and out | +50.8 ps in, +170.5 ps out | +49.3 ps in, +170.0 ps out |
+| Issue and credit budget | 410 ps in and out | +261.0 ps in, +85.2 ps out | +255.8 ps in, +84.8 ps out |
+| Size | about 82,000 cells | 82,305 synthesized at `OPEN_SLOTS` = 16 | 82,305, and 168 cells added by the ECO |
+| Outline | 4:3, 62% starting utilization | die 303.21 x 227.34 um (frozen), 62.1% at start | unchanged (frozen check) |
+| Static IR drop | at most 2% per rail | 1.72% VDD, 1.53% VSS (estimate) | 1.72% VDD, 1.53% VSS (estimate) |
+| DRC | no rule beyond a stock block's | none (143 of 713 windows sampled) | none (143 of 713 windows sampled) |
+| LVS, routing | clean | clean | clean |
+| Fanout | the ECO's own limit of 63 loads | not limited | 63 at most (sign-off electrical) |
+| Output edges | the block's own limit of 150 ps at SS | 82 ps worst | met (sign-off electrical) |
+| Cell list | no instance outside the approved list | 0 outside | 0 outside (own script) |
+| SLVT share | at most 28% of instances | 11.2% | 11.2% (own script) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| Power | recomputed from the workload | 263.1 mW at TT (estimate) | 263.2 mW at TT (estimate) |
 
 Figures that rest on the typical-only SRAM models, among them every path
 through a macro, the power and the drop, are estimates.
 
 ## Threshold-voltage mix
 
-The final netlist of S05 has 104,377 standard-cell instances without tap,
-filler and decap cells: RVT 71.7%, LVT 17.1% and SLVT 11.2%. No instance lies outside the approved list.
-Flops and clock gates are RVT or LVT only, since the cell list removes their
-SLVT versions.
+The final netlist of S06 (release 1.1) has 104,545 standard-cell instances
+without tap, filler and decap cells: RVT 71.8%, LVT 17.0% and SLVT 11.2%.
+The ECO added 161 RVT hold buffers and 7 clones of their drivers' flavour
+to the 104,377 instances of 1.0 (RVT 71.7%, LVT 17.1%, SLVT 11.2%). No
+instance lies outside the approved list. Flops and clock gates are RVT or
+LVT only, since the cell list removes their SLVT versions.
 
 ## Hand-off views
 
-`make final views` builds the views from the routed database into
-`build/dispatcher/views/`. They are built, not committed. The integration
-notes are in [doc/integration.rst](doc/integration.rst).
+The views of release 1.1 come from the ECO's database: `make eco1-final
+eco1-views` builds them into `build/dispatcher_eco1/views/`. `make final
+views` still builds those of 1.0 into `build/dispatcher/views/`. They are
+built, not committed. The integration notes are in
+[doc/integration.rst](doc/integration.rst).
 
-| View | File | Make target | Corner or mode |
+| View | File | Make target (1.1) | Corner or mode |
 |---|---|---|---|
-| GDS, filled and merged | `dispatcher.gds` | `make views` (after `make final`) | all |
-| Abstract LEF | `dispatcher.lef` | `make views` | all |
-| Liberty timing model | `dispatcher_slow.lib` | `make views` | SS, 0.63 V, 100 C |
-| Liberty timing model | `dispatcher_fast.lib` | `make views` | FF, 0.77 V, 0 C |
-| Routed netlist, logic only | `dispatcher.v` | `make views` | all |
-| Routed netlist with physical cells | `dispatcher_physical.v` | `make views` | all |
-| Parasitics | `dispatcher.spef` | `make views` | one extraction for both corners |
-| Constraints | `dispatcher_func.sdc` | `make views` | func |
-| Constraints | `dispatcher_shift.sdc` | `make views` | shift |
-| Port timing of the models in a parent wrapper | `build/dispatcher/reports/views_compare_slow.txt`, `_fast.txt` | `make views-compare` | setup at SS, hold at FF |
+| GDS, filled and merged | `dispatcher.gds` | `make eco1-views` | all |
+| Abstract LEF | `dispatcher.lef` | `make eco1-views` | all |
+| Liberty timing model | `dispatcher_slow.lib` | `make eco1-views` | SS, 0.63 V, 100 C |
+| Liberty timing model | `dispatcher_fast.lib` | `make eco1-views` | FF, 0.77 V, 0 C |
+| Routed netlist, logic only | `dispatcher.v` | `make eco1-views` | all |
+| Routed netlist with physical cells | `dispatcher_physical.v` | `make eco1-views` | all |
+| Parasitics | `dispatcher.spef` | `make eco1-views` | one extraction for both corners |
+| Constraints | `dispatcher_func.sdc` | `make eco1-views` | func |
+| Constraints | `dispatcher_shift.sdc` | `make eco1-views` | shift |
+| Port timing of the models in a parent wrapper | `build/dispatcher_eco1/reports/views_compare_slow.txt`, `_fast.txt` | `make eco1-views` | setup at SS, hold at FF |
+
+The constraint views hold the constraints of 1.0. The fanout limit of 1.1
+stands in `eco/fanout.sdc`, which the parent may read after them.
 
 ## Building and testing
 
@@ -88,10 +101,14 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift |
+| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift, then the ECO of 1.1, the failing cases of its checks and the equivalence of its netlist |
 | `make place` | Cell list, synthesis and layout through detailed placement |
 | `make final views picture` | Layout through routing, ECO and finishing to GDS, the hand-off views and the pictures |
-| `make signoff` | Everything from a clean checkout, the project's own checks, then the whole sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make signoff` | Release 1.0 from a clean checkout with the project's own checks and its whole sign-off, then the ECO with its own checks and sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make eco1` | The ECO of release 1.1 on the routed 1.0 database |
+| `make eco1-final eco1-views` | Fill, GDS, views and pictures of the ECO |
+| `make eco1-checks` | The ECO's port targets, cell list, floorplan, scan shift, four-state reset check and equivalence |
+| `make eco1-signoff` | The ECO's build, checks and whole sign-off (after `make release-1.0`) |
 | `make check-cells` | Instances outside the approved list and the SLVT share |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed DEF |
@@ -100,7 +117,9 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt
 by `make` from committed files. From an empty checkout, the layout through
 GDS, views and pictures took 12.5 minutes on eight threads, the project's
-own checks 3.5 minutes more, and the whole sign-off 57 minutes (S05).
+own checks 3.5 minutes more, and the whole sign-off 57 minutes (S05). The
+ECO of 1.1 with its GDS, views and pictures took 24 minutes more, its own
+checks 15 and its whole sign-off 58 (S06).
 
 ## Documents
 
@@ -116,21 +135,25 @@ own checks 3.5 minutes more, and the whole sign-off 57 minutes (S05).
 
 ## Status
 
-The sign-off of record is S05 (commit 9da0d84): SIGNOFF PASS from an
-empty checkout, with the project's own checks passing and nothing pending.
-The figures of this README come from that run. Open, and listed in the run
-records:
+Release 1.1 is signed off: S06 gave SIGNOFF PASS on the ECO from an empty
+checkout of commit ead53a3, with the project's own checks passing and
+nothing pending, and the release run passed on commit @RELCOMMIT@. Release
+1.0 stays buildable with `make final views`, and S05 is its sign-off of
+record. Open, and listed in the run records:
 
-- The global route leaves 57 single-track overflows over the store rows
-  after repair; the detailed route has no marker (runs/r09_overflow_attempts.rst,
-  runs/s05_port_transition_signoff.rst). The row read path merged along the
-  data flow is the next attempt.
-- The least hold slack is 3.3 ps, on one ingress input at FF. The flow's
-  own timer reads +9.2 ps there, so the ECO stage's hold repair does not
-  reach it.
-- Mutant survivors 1 (argued equivalent) and 103 (a fourth queued append,
-  not reached) are recorded in tb/README.rst.
-- The release run passed on commit b969495 (tag v1.0).
-- The timing models were timed in a parent wrapper against sign-off
-  (runs/r10_views_against_signoff.rst); no parent has placed, routed or
-  clocked the block.
+- The global route of 1.0 leaves 57 single-track overflows over the store
+  rows after repair; the detailed route has no marker
+  (runs/r09_overflow_attempts.rst). The row read path merged along the
+  data flow is the next attempt, and would need a new layout, not an ECO.
+- The ECO times its ports in OpenROAD because the router's timer reads
+  input hold about 1 ps higher than sign-off on the same parasitics. In
+  shift mode the ECO's timer picks another reference register than
+  sign-off and reads input hold up to 0.4 ps lower (runs/r11_eco1_input_hold.rst).
+- Mutant survivor 1 is argued equivalent in tb/README.rst. Survivor 103
+  is now killed by the bench of 1.1; the bench of 1.0 keeps its twelve
+  runs as they were.
+- The whole sign-off of 1.0 inside `make signoff` was not run again in
+  S06; S05 stands for it.
+- The timing models were timed in a parent wrapper against the layout's
+  port timing (doc/integration.rst, section 10); no parent has placed,
+  routed or clocked the block.

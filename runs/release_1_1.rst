@@ -13,16 +13,22 @@ by the patch ``eco/bench_append_depth.patch``.
 =============
 
 The release run took the S06 build, made from the empty checkout of
-commit @S06COMMIT@, with the tree at the release commit @RELCOMMIT@, and ran
-``signoff run signoff/dispatcher_eco1.toml --release -j 8``. It took @MIN@
+commit ead53a3, with the tree at the release commit fefe25e, and ran
+``signoff run signoff/dispatcher_eco1.toml --release -j 8``. It took 63
 minutes on eight cores and compared every figure with the record that S06
 wrote::
 
-@LINES@
+   PASS  frozen       7 of 7 items passed, 743 s
+   PASS  slack        36 of 36 items passed, 1482 s
+   PASS  ir           2 of 2 items passed, 3066 s
+   PASS  drc          3 of 3 items passed, 3325 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dispatcher_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release commit differs from @S06COMMIT@ only in documents, run records,
+The release commit differs from ead53a3 only in documents, run records,
 the record of S06 and the two pictures, and none of them is an input of
-the flow.
+the flow. This record and the README's version line were added in the
+commit after it.
 
 2 What was run and what was not
 ===============================

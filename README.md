@@ -1,6 +1,6 @@
 # vitosha-bcd: batch coalescing dispatcher
 
-Version 1.1 (release run of commit @RELCOMMIT@, runs/release_1_1.rst). Version 1.0: release run of commit b969495 (runs/release_1_0.rst).
+Version 1.1 (release run of commit fefe25e, runs/release_1_1.rst). Version 1.0: release run of commit b969495 (runs/release_1_0.rst).
 
 The dispatcher is the block of the storage compression and dedup accelerator
 that feeds its eight engines. It takes 64-byte descriptors from the
@@ -137,7 +137,7 @@ checks 15 and its whole sign-off 58 (S06).
 
 Release 1.1 is signed off: S06 gave SIGNOFF PASS on the ECO from an empty
 checkout of commit ead53a3, with the project's own checks passing and
-nothing pending, and the release run passed on commit @RELCOMMIT@. Release
+nothing pending, and the release run passed on commit fefe25e. Release
 1.0 stays buildable with `make final views`, and S05 is its sign-off of
 record. Open, and listed in the run records:
 

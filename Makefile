@@ -40,12 +40,17 @@ POWER_SOURCES  := signoff/power_sources.toml
 PENDING        := signoff/pending
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_FLAGS  ?=
+# The outline that the floorplan check holds a derivative level to
+FROZEN_DIE     ?=
+FLOORPLAN_DIE   = $(if $(FROZEN_DIE),--die $(FROZEN_DIE))
 
 include tools/tools.mk
 
+# A derivative level runs the same stages with its own settings file.
+LEVEL_SETTINGS ?=
 FLOW_ENV        = FLOW_RUN=$(FLOW_DIR) LIB_LIST=$(CELLS)/SS.libs DONT_USE=$(CELLS)/dont_use.txt \
-                  NETLIST=$(NETLIST) REPORTS=$(RUN)/reports
-FLOW_COMMON    := flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc \
+                  NETLIST=$(NETLIST) REPORTS=$(RUN)/reports $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS))
+FLOW_COMMON    := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) constraints/func.sdc constraints/common.sdc \
                   $(CELLS)/approved.txt $(CELLS)/dont_use.txt
 STAMP           = python3 flow/stamp.py
 FLOORPLAN_LEFS := $(foreach lef,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef),--lef $(lef))
@@ -209,7 +214,7 @@ check-cells-cases: $(CELLS)/approved.txt
 
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(PLACED) --start $(FLOW_DIR)/3_scan_swap.def \
-	  --settings flow/settings.tcl $(FLOORPLAN_LEFS)
+	  --settings flow/settings.tcl $(FLOORPLAN_LEFS) $(FLOORPLAN_DIE)
 
 # The floorplan check must refuse settings that route signals on M8, and a
 # die off the frozen outline.
@@ -221,7 +226,7 @@ check-floorplan-cases: $(PLACED)
 	@grep -h 'FAIL: flow settings' $(LOGS)/settings_signals_m8.log
 	@sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 300000 227340 ) ;/' $(PLACED) > $(LOGS)/moved_die.def
 	@if python3 scripts/check_floorplan.py --def $(LOGS)/moved_die.def --start $(FLOW_DIR)/3_scan_swap.def \
-	  --settings flow/settings.tcl $(FLOORPLAN_LEFS) > $(LOGS)/moved_die.log; then \
+	  --settings flow/settings.tcl $(FLOORPLAN_LEFS) $(FLOORPLAN_DIE) > $(LOGS)/moved_die.log; then \
 	  echo "check_floorplan passed a die off the frozen outline"; exit 1; fi
 	@grep -h 'FAIL: die' $(LOGS)/moved_die.log
 
@@ -251,10 +256,11 @@ test:
 	$(MAKE) eco
 	$(MAKE) check-route-cases check-route
 	$(MAKE) equiv-layout EQUIV_LAYOUT=$(FLOW_DIR)/10_eco.def
-	python3 scripts/scan_shift.py --def $(FLOW_DIR)/10_eco.def --report $(RUN)/reports/scan_chains.txt
+	python3 scripts/scan_shift.py --out $(EQUIV_DIR)/scan --def $(FLOW_DIR)/10_eco.def --report $(RUN)/reports/scan_chains.txt
 	$(MAKE) -j 2 eco1
 	$(MAKE) check-ports-cases check-held-cases
 	$(MAKE) equiv-layout EQUIV_LAYOUT=$(ECO_FLOW)/10_eco.def EQUIV_DIR=$(BUILD)/verify_eco1
+	$(MAKE) s64-test
 
 # Release 1.0 from a clean checkout to GDS with the project's own checks,
 # its whole sign-off, then the ECO with its checks and sign-off. Outside CI.
@@ -270,8 +276,8 @@ release-1.0:
 	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
 	  $(foreach macro,$(MACROS),--macro $(macro)) $(FINAL_DEF)
 	$(MAKE) equiv equiv-layout EQUIV_LAYOUT=$(FINAL_DEF)
-	python3 scripts/scan_shift.py --def $(FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
-	python3 scripts/reset_x_check.py rtl $(NETLIST) $(FINAL_DIR)/$(DESIGN).v
+	python3 scripts/scan_shift.py --out $(EQUIV_DIR)/scan --def $(FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
+	python3 scripts/reset_x_check.py --files $(RTL_FILES) --out $(EQUIV_DIR)/reset rtl $(NETLIST) $(FINAL_DIR)/$(DESIGN).v
 
 clean:
 	rm -rf $(RUN) $(CELLS) $(PICTURE_FILE) $(ECO_RUN) $(ECO_PICTURE)
@@ -281,5 +287,11 @@ clean:
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# Derivative at 64 open-batch slots
+# ----------------------------------------------------------------------------
+
+include flow/s64.mk
 
 FORCE:

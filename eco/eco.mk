@@ -15,6 +15,7 @@ ECO_FINAL_GDS  := $(ECO_FINAL)/$(DESIGN).gds
 ECO_PICTURE    := $(BUILD)/$(ECO_NAME)_layout.png
 ECO_PLAN_PIC   := $(BUILD)/$(ECO_NAME)_floorplan.svg
 ECO_CONFIG     := signoff/$(ECO_NAME).toml
+ECO_VERIFY     ?= $(BUILD)/verify_eco1
 ECO_SCRIPTS    := eco/eco1.tcl eco/settings.tcl eco/fanout.sdc
 ECO_ENV         = $(FLOW_ENV) FLOW_RUN=$(ECO_FLOW) REPORTS=$(ECO_REPORTS)
 ECO_HOLD       := $(shell sed -n 's/^set hold_target *//p' eco/settings.tcl)
@@ -177,10 +178,10 @@ eco1-checks: $(ECO_FINAL_DEF) $(ECO_PORT_TABLES) $(START_PORT_TABLES)
 	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
 	  $(foreach macro,$(MACROS),--macro $(macro)) $(ECO_FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --start $(FLOW_DIR)/3_scan_swap.def \
-	  --settings flow/settings.tcl $(FLOORPLAN_LEFS)
-	python3 scripts/scan_shift.py --def $(ECO_FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
-	python3 scripts/reset_x_check.py rtl $(NETLIST) $(ECO_FINAL)/$(DESIGN).v
-	$(MAKE) equiv-layout EQUIV_LAYOUT=$(ECO_FINAL_DEF) EQUIV_DIR=$(BUILD)/verify_eco1
+	  --settings flow/settings.tcl $(FLOORPLAN_LEFS) $(FLOORPLAN_DIE)
+	python3 scripts/scan_shift.py --out $(EQUIV_DIR)/scan --def $(ECO_FINAL_DEF) --report $(RUN)/reports/scan_chains.txt
+	python3 scripts/reset_x_check.py --files $(RTL_FILES) --out $(EQUIV_DIR)/reset rtl $(NETLIST) $(ECO_FINAL)/$(DESIGN).v
+	$(MAKE) equiv-layout EQUIV_LAYOUT=$(ECO_FINAL_DEF) EQUIV_DIR=$(ECO_VERIFY)
 
 # The recorded figures of 1.0 held by the ECO's sign-off
 eco1-held:

@@ -4,6 +4,11 @@
 
 source flow/settings.tcl
 
+# A derivative level changes only the settings that differ from these.
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 set platform   $::env(FLOW_HOME)/platforms/asap7
 set run_dir    $::env(FLOW_RUN)
 set macros     {fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
@@ -60,11 +65,14 @@ proc read_libraries {{corners {}}} {
 # Design of an earlier stage, with its constraints and wire values. Behind
 # the clock tree the constraints count port budgets from its mean arrival.
 proc read_checkpoint {def {corners {}} {tree_built 0}} {
-  global platform
+  global platform level_sdc
   set ::clock_tree_built $tree_built
   read_libraries $corners
   read_def $def
   read_sdc constraints/func.sdc
+  foreach sdc $level_sdc {
+    read_sdc $sdc
+  }
   source $platform/setRC.tcl
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -64,6 +64,30 @@ foreach {side patterns x0 x1} [list \
   puts "global_place: [llength [lsort -unique $flops]] port flops held to the $side strip"
 }
 
+# Flops of the units that a level holds to a box of the core, given in um
+# from the core's lower left corner
+foreach {name patterns box} $unit_regions {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$core xMin] + round($x0 * $dbu)}] [expr {[$core yMin] + round($y0 * $dbu)}] \
+    [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach pattern $patterns {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    error "global_place: no flops for the region $name"
+  }
+  puts "global_place: $count flops held to the region $name"
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

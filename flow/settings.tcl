@@ -11,6 +11,9 @@
 set threads            8
 set top                dispatcher
 
+# Constraints that a level adds to those of the modes
+set level_sdc          {}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -85,6 +88,8 @@ set port_strip         10.0
 set port_buffer        BUFx4_ASAP7_75t_L
 set setup_margin       0
 set scan_chains_clk    16
+# Units held to a box of the core: name, instance patterns, box in um
+set unit_regions       {}
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair

@@ -2,10 +2,16 @@
 // dispatcher.sv : batch coalescing dispatcher, top level
 // ----------------------------------------------------------------------------
 
+// Open-batch slots of the level; a derivative's file list defines the
+// count ahead of this file.
+`ifndef DISPATCHER_OPEN_SLOTS
+`define DISPATCHER_OPEN_SLOTS 16
+`endif
+
 module dispatcher
   import dispatcher_pkg::*;
 #(
-  parameter int OPEN_SLOTS = 16
+  parameter int OPEN_SLOTS = `DISPATCHER_OPEN_SLOTS
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -290,7 +290,10 @@ def main():
     parser.add_argument("--start", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--die", type=float, nargs=2, default=FROZEN_DIE, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die of the level in um")
     arguments = parser.parse_args()
+    frozen_die = tuple(arguments.die)
 
     sizes = lef_sizes(arguments.lef)
     settings = Path(arguments.settings).read_text()
@@ -301,9 +304,9 @@ def main():
     start_pct = utilization(start, sizes)
     placed_pct = utilization(placed, sizes)
     x0, y0, x1, y1 = placed.die
-    if abs(x1 - x0 - FROZEN_DIE[0]) > 0.001 or abs(y1 - y0 - FROZEN_DIE[1]) > 0.001:
+    if abs(x1 - x0 - frozen_die[0]) > 0.001 or abs(y1 - y0 - frozen_die[1]) > 0.001:
         faults.append(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um is not the frozen "
-                      f"{FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
+                      f"{frozen_die[0]:.2f} x {frozen_die[1]:.2f} um")
     aspect = (x1 - x0) / (y1 - y0)
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         faults.append(f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um is not 4:3")

@@ -14,9 +14,9 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "reset" / "reset_x_tb.sv"
 
 
-def sources(design, out_dir):
+def sources(design, out_dir, file_list):
     if design == "rtl":
-        rtl = [ROOT / "rtl" / line.strip() for line in (ROOT / "rtl" / "files.f").read_text().splitlines()
+        rtl = [file_list.parent / line.strip() for line in file_list.read_text().splitlines()
                if line.strip() and not line.startswith(("#", "//"))]
         return rtl + MACRO_MODELS + [ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"]
     netlist = Path(design)
@@ -28,9 +28,9 @@ def sources(design, out_dir):
     return [models] + MACRO_MODELS + [netlist]
 
 
-def run(design, out_dir, seed):
+def run(design, out_dir, seed, rtl_list):
     out_dir.mkdir(parents=True, exist_ok=True)
-    files = sources(design, out_dir)
+    files = sources(design, out_dir, rtl_list)
     if files is None:
         return False, f"no design or cell models for {design}"
     file_list = out_dir / "files.f"
@@ -52,12 +52,14 @@ def main():
                         help="rtl, or a netlist of the dispatcher")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "verify" / "reset")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--files", type=Path, default=ROOT / "rtl" / "files.f", help="RTL file list")
     args = parser.parse_args()
 
     failed = 0
     for index, design in enumerate(args.designs):
         name = "rtl" if design == "rtl" else f"{index}_{Path(design).stem}"
-        passed, detail = run(design if design == "rtl" else str((ROOT / design).resolve()), args.out / name, args.seed)
+        passed, detail = run(design if design == "rtl" else str((ROOT / design).resolve()), args.out / name, args.seed,
+                             args.files.resolve())
         print(f"{'PASS' if passed else 'FAIL'}: {design} {detail}".rstrip())
         failed += not passed
     sys.exit(1 if failed else 0)

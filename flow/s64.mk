@@ -20,7 +20,7 @@ S64_VARS       := RUN=$(S64_RUN) RTL_FILES=rtl/s64/files.f LEVEL_SETTINGS=flow/s
 S64_SIGNOFF_THREADS := 4
 S64_SIGNOFF_FLAGS   ?=
 
-.PHONY: s64-bench s64-layout s64-checks s64-table-paths s64-overflow s64-test signoff-s64
+.PHONY: s64-bench s64-layout s64-checks s64-table-paths s64-overflow s64-test signoff-s64 s64-signoff-run
 
 s64-%:
 	$(MAKE) $(S64_VARS) $*
@@ -78,7 +78,7 @@ s64-table-paths:
 # Floorplan, cells, router figures, port targets, scan shift, reset and
 # equivalence of the synthesized and final netlists with the RTL
 s64-checks:
-	$(MAKE) $(S64_VARS) check-floorplan check-route eco1-checks equiv
+	$(MAKE) -j 3 $(S64_VARS) check-floorplan check-route eco1-checks equiv
 
 # CI: the bench at 64 slots, placement with its floorplan and early checks,
 # and the proof of the synthesized netlist against the RTL
@@ -98,6 +98,10 @@ signoff-s64:
 	rm -rf $(S64_RUN) $(BUILD)/verify_s64
 	$(MAKE) s64-bench s64-layout
 	$(MAKE) s64-checks
+	$(MAKE) s64-signoff-run
+
+# The sign-off alone, on what is built
+s64-signoff-run:
 	@mkdir -p $(S64_RUN)/logs
 	@(while sleep 5; do awk -v now=$$(date +%s) '/^MemTotal/ {total = $$2} /^MemAvailable/ {free = $$2} \
 	  END {printf "%d %.2f\n", now, (total - free) / 1048576}' /proc/meminfo; done) > $(S64_MEMORY) & \

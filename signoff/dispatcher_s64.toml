@@ -9,6 +9,9 @@ include = ["signoff/dispatcher_s64.limits.toml", "signoff/power_sources_s64.toml
 # flow/s64.mk.
 design  = "build/dispatcher_s64/src/design.json"
 
+# Run at four threads, half those of 1.0, so every tool gets twice its time.
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Implementation files
 # ----------------------------------------------------------------------------

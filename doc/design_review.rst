@@ -267,7 +267,68 @@ design, as listed below.
 * R2-6 was fixed by evicting an OPEN batch, in rotation, ahead of need
   while fewer than 3 slots are FREE.
 
-3 Not adopted
+3 Review of the 64-slot derivative
+==================================
+
+The plan of the derivative at 64 slots was reviewed in the same way. Its
+findings are listed below. Run records are named by their first word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - At 64 slots the one-cycle match loop, the close limit broadcast and
+       the close grant reach 64 to 131 loads over about twice the distance,
+       an estimated 100 to 200 ps more at SS than the 36.5 ps of slack at
+       16 slots.
+     - serious
+     - An SS budget by stage on a trial placement at 64 slots, and the
+       table in groups of 16 slots if the placed paths call for it. The
+       trial placement met the loop by 6.4 ps, its worst table path
+       (-14.1 ps) is a slot's own due compare, and the flow's repair
+       buffers the broadcasts under the fanout limit, so the flat table was
+       kept (specification, section 18.2).
+     - R12 (table paths by loop step), S07
+   * - DR-13
+     - A configuration that reuses the 16-slot design description
+       elaborates 16 slots, so the RTL check, bench, coverage, mutants and
+       throughput judge the wrong design.
+     - serious
+     - The derivative's file list defines 64 slots ahead of the shared
+       RTL, and its design description, made by ``flow/s64.mk``, names
+       that list and the derivative's bench.
+     - S07 ``rtl``, ``bench``, ``coverage``, ``mutants``, goals
+   * - DR-14
+     - ASAP7 sign-off at about 110,000 cells can run out of the machine's
+       48 GB at eight threads or beside a build.
+     - serious
+     - The derivative's sign-off runs alone at four threads from its own
+       make target, which records the memory in use every five seconds.
+     - S07 (peak memory and time)
+   * - DR-15
+     - The flow's timer reads port hold up to 5.9 ps higher than sign-off,
+       so a flow that repairs to 15 ps ends near 9 ps.
+     - serious
+     - Ports timed as sign-off times them and input hold repaired to 21 ps
+       at FF in both modes, as a stage of the derivative's flow.
+     - R12, the port check of ``make s64-checks``, S07
+   * - DR-16
+     - The 1.0 overflow over the store rows comes from the row read merge
+       on the one horizontal layer over the macros, which no floorplan of
+       the same structure removes.
+     - moderate
+     - Each overflow after repair is named with its cause by
+       ``flow/overflow_causes.py``. The store unit with the row read
+       merged channel by channel was not built.
+     - R12, S07
+
+4 Not adopted
 =============
 
 The first review held that the sign-off cell limit of 164,000 is twice the
@@ -276,3 +337,7 @@ kept as a ceiling, because synthesis settings alone move the cell count by
 about half. The planned size of about 82,000 cells is met by setting
 ``OPEN_SLOTS`` within 16 to 80 at the first synthesis, and the project's
 own figure reports the count against 82,000.
+
+The review of the derivative held that its cell ceiling of 220,000 lets
+330,000 cells pass and proposed 110,000. The ceiling is kept at twice the
+planned size, for the reason given above.

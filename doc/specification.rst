@@ -1458,3 +1458,145 @@ the first and last descriptor of a steady window divided by the descriptors
 less one, and it gives the activity for power. It includes more groups than
 slots. The testbench runs at the default of 16 slots, and a project test
 runs its sustained workload at 16 and 80 slots.
+
+18 Derivative at 64 slots
+=========================
+
+The derivative ``dispatcher_s64`` is the same design at the planned 64
+open-batch slots, with the same macros, ports, clocks, modes, budgets and
+edges. Its RTL file list, ``rtl/s64/files.f``, defines
+``DISPATCHER_OPEN_SLOTS`` as 64 ahead of the files of 1.0, whose default is
+16. Only the open-batch table grows. Its layout runs the stages of section
+16 with the settings of ``flow/settings_s64.tcl`` read after those of 1.0,
+in its own build folder, followed by the input hold rounds of release 1.1
+as a stage of its flow. The figures of this section come from the run
+record "R12 Derivative at 64 slots: synthesis, trial placement and
+floorplan".
+
+18.1 Size and outline
+---------------------
+
+Synthesis at 64 slots gives 110,333 cells, 24,971 of them registers, and
+43,252 um2 with the macros, about 530 cells a slot more than at 16 slots.
+The outline is 4:3 around a core of 62% starting utilization, counted as
+in section 12.1, and is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - Derivative
+   * - Die (um)
+     - 303.21 x 227.34
+     - 318.33 x 238.68
+   * - Die area (um2)
+     - 68,931.8
+     - 75,979.0
+   * - Core (um, 2.16 um margin)
+     - 298.89 x 223.02
+     - 314.01 x 234.36
+   * - Cells at scan-flop size (um2)
+     - 13,582
+     - 17,812
+   * - Starting utilization
+     - 62.0%
+     - 62.0%
+
+The macro rows are placed as in section 12.2, against the east strip, so
+the extra width of 15.12 um goes to the west zone (x 0 to 65.88 um) and
+the extra height to the middle band (y 84.00 to 150.31 um).
+
+18.2 Open-batch table at 64 slots
+---------------------------------
+
+The table keeps the flat structure of section 4.2 at 64 slots. Each slot
+computes its next state from its own compare, so only the key broadcast,
+the hit and free-slot reductions and the free count grow with the slot
+count. Their budget at SS is given below, stage by stage, from the worst
+loop path of the trial placement (arrival register to the free count,
+placed wires, 5% OCV, 27 ps uncertainty).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Stage
+     - Cells
+     - ps
+   * - Clock to output
+     - ``in_key`` flop
+     - 53.5
+   * - Key broadcast
+     - Two repair buffers, fanouts 10 and 42
+     - 105.0
+   * - Key compare
+     - 22-bit compare of one slot, seven cells
+     - 258.2
+   * - Hit reduction
+     - One buffer, three OR4 and two OR2
+     - 246.5
+   * - Free count update
+     - Six cells into ``free_count``
+     - 180.0
+   * - Setup and uncertainty
+     - 
+     - 59.5
+   * - Slack in 909 ps
+     - 
+     - +6.4
+
+The plan drew the table as four groups of 16 slots, each with its own copy
+of the arrival, close limit and batch size registers, and a free slot
+chosen a cycle ahead. The trial placement did not call for it. Its worst
+table path (-14.1 ps) is a slot's own due compare, which does not grow with
+the slot count, and every loop path met, so the flat table was kept. The
+broadcast nets have up to 131 loads in the netlist, and the flow's repair
+buffers them under the fanout limit of 63 from placement on.
+
+18.3 Floorplan
+--------------
+
+The regions of section 12.2 hold, with the sizes of section 18.1.
+Placement puts the table's registers between the classifier and the link
+manager, in the west zone and the west of the middle band (x 18 to 77 um,
+y 75 to 194 um, 10th to 90th percentile), because its arrival comes from
+the classifier, its appends go to the link RAM and its closes to the batch
+order in the east. The store write stream keeps its own pipeline stages
+from the ingress flops, as at 16 slots.
+
+One region is added. Left free, placement pulled the ``ring_clk`` side of
+the ring unit (the nodes, both FIFOs and the port registers) 150 um north,
+towards the larger table, away from its pins on the south edge. There
+``scan_en``, which is bounded to these flops by one ``clk`` period from a
+pin that the budget puts half a period late (section 11), missed by 83 ps
+after the global route. The flops of these parts are therefore held to a
+box of the west zone, x 26 to 64 um and y 0 to 40 um, beside the ring
+pins and the ``scan_en`` pin.
+
+18.4 Flow
+---------
+
+The flow differs from that of 1.0 in three settings and one stage.
+
+* The fanout limit of 63 of release 1.1 is read with the constraints from
+  placement on.
+* The outline and the ring region of sections 18.1 and 18.3.
+* After the router's ECO stage, the input ports are timed as sign-off
+  times them and input hold is repaired to 21 ps at FF in both modes, by
+  the rounds of release 1.1 (run record "R11 Input hold and fanout ECO on
+  the 1.0 layout").
+
+The output transition limit of 150 ps is part of the common constraints
+and holds for both levels.
+
+18.5 Verification
+-----------------
+
+The derivative's testbench is that of release 1.1 at 64 slots, with phases
+that only 64 slots reach: every slot held at once, an eviction while every
+slot is held, and a join into each slot index from 0 to 63. Each has a
+cover point that fails its run when it is not reached. The testbench's
+description gives the cases, how slot indices are inferred at the ports,
+and what was left uncovered.

@@ -172,3 +172,21 @@ standard-cell area without taps and fill, in um2.
      - not reported
      - 0
      - 15,535
+   * - `r12 <r12_s64_first_pass.rst>`_
+     - c9666ce, derivative at 64 slots, ring box x 26 to 64, y 0 to 40
+     - router's ECO stage, then input hold rounds and GDS
+     - +8.3
+     - 0
+     - +8.3
+     - 80
+     - 0
+     - 20,003
+   * - `s07 <s07_s64_first_signoff.rst>`_
+     - 7e2aca7, working tree, derivative's whole sign-off at four threads
+     - sign-off, PASS
+     - +6.1
+     - 0
+     - +12.2
+     - 80 (R12)
+     - 0
+     - 20,009

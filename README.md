@@ -91,6 +91,48 @@ built, not committed. The integration notes are in
 The constraint views hold the constraints of 1.0. The fanout limit of 1.1
 stands in `eco/fanout.sdc`, which the parent may read after them.
 
+## Derivative at 64 open-batch slots
+
+`dispatcher_s64` is the same design at the planned 64 slots, with the same
+macros, ports, clocks, modes, budgets and edges and an outline of its own.
+Its RTL file list `rtl/s64/files.f` sets the slot count ahead of the shared
+RTL, its layout runs the stages of 1.0 with `flow/settings_s64.tcl` and then
+the input hold rounds of 1.1, and its bench is that of 1.1 with the cases
+that only 64 slots reach (tb/README.rst, section 6). Its status is a first
+full pass, not a release: S07, the whole sign-off of the layout of R12 on
+commit 7e2aca7 built in the working tree, gave **SIGNOFF PASS**, and the RTL
+and outline are frozen there (runs/s07_s64_first_signoff.rst).
+
+<img src="doc/floorplan_s64.svg" alt="Placement of the derivative by unit with macro outlines" width="400">
+
+The open-batch table fills the west zone between the classifier and the
+store, and the ring unit's `ring_clk` side keeps to a box beside its south
+pins. The routed layout is in [doc/layout_s64.png](doc/layout_s64.png).
+
+| Target | Specification | Derivative (S07) |
+|---|---|---|
+| Clock `clk`, hold | 909 ps at SS with 5% OCV; SS and FF | setup +6.1 ps, hold +12.2 ps |
+| Input hold at FF | 15 ps on every input port, both modes (own script) | 21.0 ps |
+| Throughput | at most 2.0 cycles per descriptor in and out | 2.0 and 2.0 |
+| Size | about 110,000 cells at 64 slots, at most 220,000 | 110,299 synthesized |
+| Outline | 4:3, 62% starting utilization | die 318.33 x 238.68 um (75,979.00 um2), 62.03% |
+| Static IR drop | at most 2% per rail | 1.96% VDD, 1.50% VSS (estimate) |
+| Fanout, output edges | 63 loads, 150 ps | 63 at most, met |
+| DRC, LVS, routing | clean | none beyond a stock block's (154 of 768 windows), clean, clean |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.3%, 99.2% |
+| SLVT share | at most 28% of instances | 9.7% (own script) |
+| Power | recomputed from the workload | 272.1 mW at TT (estimate) |
+
+The sign-off ran alone at four threads in 2 hours 7 minutes, with at most
+23.9 GB of the machine's memory in use. Open: the port check's setup bound
+of 1.1 on `ring_rst_n` in shift mode (25.0 ps lost of 4,711.8, listed in
+`signoff/pending`), mutant survivors 32 and 105 without a catching test, no
+cover point of four queued appends, placed timing before the clock trees of
+-121.7 ps on one heap path (R12), 80 tracks of global-route overflow after
+repair named by cause in R12 (57 of them the store's row read), and the
+empty-checkout `make signoff-s64` not yet run.
+
 ## Building and testing
 
 The project needs the machine's installed tools: the ASAP7 kit and
@@ -101,7 +143,7 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift, then the ECO of 1.1, the failing cases of its checks and the equivalence of its netlist |
+| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift, then the ECO of 1.1, the failing cases of its checks and the equivalence of its netlist, then the derivative's bench, placement, floorplan check, early sign-off and the equivalence of its synthesized netlist |
 | `make place` | Cell list, synthesis and layout through detailed placement |
 | `make final views picture` | Layout through routing, ECO and finishing to GDS, the hand-off views and the pictures |
 | `make signoff` | Release 1.0 from a clean checkout with the project's own checks and its whole sign-off, then the ECO with its own checks and sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`) |
@@ -113,6 +155,10 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed DEF |
 | `tb/run.sh` | Every bench run in Verilator (`--four-state` for the four-state simulator) |
+| `make s64-place`, `make s64-layout` | The derivative through placement, or through routing, input hold rounds, GDS and pictures (any main target as `s64-TARGET`) |
+| `make s64-checks` | The derivative's floorplan, route, port, cell list, scan, reset and equivalence checks |
+| `make signoff-s64` | The derivative from an empty build folder to its whole sign-off, alone at four threads |
+| `tb/s64/run.sh` | Every run of the derivative's bench in Verilator |
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt
 by `make` from committed files. From an empty checkout, the layout through

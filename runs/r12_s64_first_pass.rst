@@ -222,7 +222,40 @@ input ports (79 buffers in round 1).
 The scan chains are the 17 of 1.0: 16 ``clk`` chains of 1,534 or 1,535
 flops and one ``ring_clk`` chain of 417.
 
-6 Not run or not met
+6 Releases 1.0 and 1.1 rebuilt
+------------------------------
+
+The derivative shares the RTL, constraints and scripts of 1.0, which now
+take its slot count from a define and read a level's settings file. Commit
+c9666ce, which brought these changes, was cloned into an empty folder and
+``make final``, ``make -j 2 eco1`` and ``make eco1-final`` were run on
+eight threads. The same was done for commit 669fc67, the last of release
+1.1, in another folder. The MD5 sums below agreed with each other and with
+the build of S06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - File
+     - MD5
+   * - ``build/dispatcher/synth/dispatcher.v``
+     - 1d688e8fb8138479eed0e3d78cca6c06
+   * - ``build/dispatcher/flow/9_routed.def``
+     - 4d99dea88a0566d764d63f584cb639ca
+   * - ``build/dispatcher/flow/10_eco.def``
+     - 152d803fd83a7678057a887a0aa50d86
+   * - ``build/dispatcher/final/dispatcher.def``
+     - 1fb84fe008dac2d569989bd7fb313473
+   * - ``build/dispatcher_eco1/flow/10_eco.def``
+     - b54ce4825bbee02ea353d0cd1a295d42
+   * - ``build/dispatcher_eco1/final/dispatcher.def``
+     - 6195af92aa54e6b13c15dcb9a0fa33be
+
+The whole sign-offs of 1.0 and 1.1 were not run again on the rebuilt
+databases.
+
+7 Not run or not met
 --------------------
 
 * The table in groups of 16 slots was not built into the derivative.

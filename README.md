@@ -119,7 +119,7 @@ pins. The routed layout is in [doc/layout_s64.png](doc/layout_s64.png).
 | Static IR drop | at most 2% per rail | 1.96% VDD, 1.50% VSS (estimate) |
 | Fanout, output edges | 63 loads, 150 ps | 63 at most, met |
 | DRC, LVS, routing | clean | none beyond a stock block's (154 of 768 windows), clean, clean |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20; 28 of 30, 20 of 20 with the bench changed after S07 |
 | Coverage | 90% of lines and branches | 99.3%, 99.2% |
 | SLVT share | at most 28% of instances | 9.7% (own script) |
 | Power | recomputed from the workload | 272.1 mW at TT (estimate) |
@@ -127,8 +127,9 @@ pins. The routed layout is in [doc/layout_s64.png](doc/layout_s64.png).
 The sign-off ran alone at four threads in 2 hours 7 minutes, with at most
 23.9 GB of the machine's memory in use. Open: the port check's setup bound
 of 1.1 on `ring_rst_n` in shift mode (25.0 ps lost of 4,711.8, listed in
-`signoff/pending`), mutant survivors 32 and 105 without a catching test, no
-cover point of four queued appends, placed timing before the clock trees of
+`signoff/pending`), the whole sign-off not rerun with the bench changed
+after S07 for mutant survivors 32 (argued equivalent) and 105 (now caught),
+no cover point of four queued appends, placed timing before the clock trees of
 -121.7 ps on one heap path (R12), 80 tracks of global-route overflow after
 repair named by cause in R12 (57 of them the store's row read), and the
 empty-checkout `make signoff-s64` not yet run.

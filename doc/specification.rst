@@ -1552,19 +1552,23 @@ of the arrival, close limit and batch size registers, and a free slot
 chosen a cycle ahead. The trial placement did not call for it. Its worst
 table path (-14.1 ps) is a slot's own due compare, which does not grow with
 the slot count, and every loop path met, so the flat table was kept. The
-broadcast nets have up to 131 loads in the netlist, and the flow's repair
-buffers them under the fanout limit of 63 from placement on.
+arrival key's class bits drive up to 67 loads in the synthesized netlist,
+and the flow's repair buffers every net under the fanout limit of 63 from
+placement on.
 
 18.3 Floorplan
 --------------
 
-The regions of section 12.2 hold, with the sizes of section 18.1.
-Placement puts the table's registers between the classifier and the link
-manager, in the west zone and the west of the middle band (x 18 to 77 um,
-y 75 to 194 um, 10th to 90th percentile), because its arrival comes from
-the classifier, its appends go to the link RAM and its closes to the batch
-order in the east. The store write stream keeps its own pipeline stages
-from the ingress flops, as at 16 slots.
+The regions of section 12.2 hold, with the sizes of section 18.1. The
+table has no region of its own. Its arrivals come from the classifier, its
+appends go to the link RAM and its closes to the batch order in the east,
+and placement pulls it along that flow into the west zone that the wider
+die leaves free. Its registers lie in the west zone and the west end of the
+middle band (x 16 to 75 um, y 72 to 192 um, 10th to 90th percentile),
+between the ingress flops at the west edge and the store rows. The
+classifier's registers lie at its south-east edge (median x 81 um, y 62 um)
+and the link manager's east of it (x 91 to 133 um). The store write stream
+keeps its own pipeline stages from the ingress flops, as at 16 slots.
 
 One region is added. Left free, placement pulled the ``ring_clk`` side of
 the ring unit (the nodes, both FIFOs and the port registers) 150 um north,

@@ -105,9 +105,9 @@ and outline are frozen there (runs/s07_s64_first_signoff.rst).
 
 <img src="doc/floorplan_s64.svg" alt="Placement of the derivative by unit with macro outlines" width="400">
 
-The open-batch table fills the west zone between the classifier and the
-store, and the ring unit's `ring_clk` side keeps to a box beside its south
-pins. The routed layout is in [doc/layout_s64.png](doc/layout_s64.png).
+The open-batch table fills the west zone, between the ingress edge and the
+store rows, and the ring unit's `ring_clk` side keeps to a box beside its
+south pins. The routed layout is in [doc/layout_s64.png](doc/layout_s64.png).
 
 | Target | Specification | Derivative (S07) |
 |---|---|---|

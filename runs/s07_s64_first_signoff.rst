@@ -109,8 +109,8 @@ reset and equivalence checks on the same build::
    PASS: every instance approved, SLVT 9.7 %
    PASS: every chain shifts with the netlist's length and polarity  (24,971 flops, 1,791 shift cycles)
    PASS: rtl / synthesized / final netlist   (four-state reset check)
-   eqcheck_job: PASS                      (synthesized netlist against the RTL)
-   eqcheck_job: PASS                      (final netlist against the RTL, scan_en at 0)
+   equivalence check: PASS               (synthesized netlist against the RTL)
+   equivalence check: PASS               (final netlist against the RTL, scan_en at 0)
    FAIL: Reset and scan in shift setup 4686.8 ps, more than 18.2 under 4711.8
 
 The port check stopped ``make s64-checks`` on its setup part, so the

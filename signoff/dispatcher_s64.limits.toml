@@ -104,3 +104,9 @@ max    = 2.0
 [[goal]]
 figure = "bench_issue_cycles_per_descriptor"
 max    = 2.0
+
+# Outline at RTL freeze: 4:3 die around a core of 62% starting utilization
+# (scan-inserted netlist at 64 slots and the 34 macros), 318.33 x 238.68 um
+[[goal]]
+figure = "die_area_um2"
+max    = 75980

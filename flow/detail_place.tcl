@@ -40,6 +40,13 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# Global placement also puts cells where no row lies, in the heap and link
+# channels, and legalization then moves them 20 um or more. A level that
+# legalizes first sizes and buffers for the wires that it will keep.
+if {$legalize_before_repair} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

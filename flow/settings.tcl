@@ -87,6 +87,9 @@ set place_density      0.70
 set port_strip         10.0
 set port_buffer        BUFx4_ASAP7_75t_L
 set setup_margin       0
+# Legal places before placement repair (0 in releases 1.0 and 1.1, which
+# were built without it)
+set legalize_before_repair 0
 set scan_chains_clk    16
 # Units held to a box of the core: name, instance patterns, box in um
 set unit_regions       {}

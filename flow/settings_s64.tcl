@@ -18,6 +18,11 @@ set die_height         238.68
 # Placement and repair
 # ----------------------------------------------------------------------------
 
+# Global placement left 315 cells in the heap and link channels, which have
+# no rows, and legalization moved the heap's write data drivers up to 25 um
+# behind x1 inverters that repair had chosen for the shorter wires.
+set legalize_before_repair 1
+
 # The fanout limit of release 1.1 holds from the first placement on.
 set level_sdc          {eco/fanout.sdc}
 

@@ -2,8 +2,9 @@
 # eco1.tcl : input hold buffers and fanout repair on a routed layout
 # ----------------------------------------------------------------------------
 
-source flow/common.tcl
+# A level's settings, read by common.tcl, may change those of the ECO.
 source eco/settings.tcl
+source flow/common.tcl
 
 set eco_dir  $::env(ECO_DIR)
 set round    $::env(ECO_ROUND)
@@ -50,11 +51,51 @@ foreach plan [split [string trim $::env(ECO_PLANS)]] {
   }
 }
 
+# Slower cell for a hold buffer that drives only a short end, whose extra
+# hold covers the shortfall, or none
+proc trim_cell {iterm short} {
+  global hold_trim_cells hold_buffer_cell
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return {}
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $hold_buffer_cell} {
+      foreach {cell extra} $hold_trim_cells {
+        if {$extra >= $short} {
+          return [list [$other getInst] $cell]
+        }
+      }
+    }
+  }
+  return {}
+}
+
 set hold_buffers 0
+set trimmed 0
 set touched_nets {}
 dict for {end short} $short_of {
   set pin  [get_pins $end]
   set inst [[sta::sta_to_db_pin $pin] getInst]
+
+  # A hold buffer of an earlier stage that drives the end alone is resized
+  # where that covers the shortfall, since a new stage would add a whole
+  # buffer's delay to the port's setup path.
+  set trim [trim_cell [sta::sta_to_db_pin $pin] $short]
+  if {[llength $trim]} {
+    lassign $trim buffer cell
+    replace_cell [get_cells [$buffer getName]] $cell
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched_nets [$net getName]
+      }
+    }
+    incr trimmed
+    continue
+  }
+
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set stages [expr {max(1, int(ceil($short / $hold_stage_ps)))}]
@@ -65,7 +106,7 @@ dict for {end short} $short_of {
   }
   lappend touched_nets [[[sta::sta_to_db_pin $pin] getNet] getName]
 }
-puts "eco1: round $round, [dict size $short_of] input ends, $hold_buffers hold buffers"
+puts "eco1: round $round, [dict size $short_of] input ends, $hold_buffers hold buffers, $trimmed hold buffers resized"
 
 # ----------------------------------------------------------------------------
 # Fanout above the limit

@@ -15,6 +15,10 @@ set hold_buffer_cell   BUFx2_ASAP7_75t_R
 # flop; plans count 12 ps a stage, and the next round adds what is missing.
 set hold_stage_ps      12
 
+# Slower cells for a hold buffer in front of a short end, each with its
+# extra hold at FF over hold_buffer_cell (none in release 1.1)
+set hold_trim_cells    {}
+
 # Fanout limit of eco/fanout.sdc, and the buffer for loads of a driver that
 # cannot be cloned
 set max_fanout         63

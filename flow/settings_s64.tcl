@@ -33,3 +33,13 @@ set level_sdc          {eco/fanout.sdc}
 set unit_regions       {ring {u_ring_unit.g_node* u_ring_unit.u_request_fifo.* u_ring_unit.u_response_fifo.*
                               u_ring_unit.ring_* u_ring_unit.in_* u_ring_unit.u_ring_*}
                              {26.0 0.0 64.0 40.0}}
+
+# ----------------------------------------------------------------------------
+# Input hold rounds
+# ----------------------------------------------------------------------------
+
+# ring_rst_n came 2.8 ps short behind three hold buffers of the flow, and a
+# fourth cost 25.0 ps of its setup at SS. Its last buffer resized instead
+# gave, by sign-off's timing of the S07 layout, 2.1 ps (BUFx5) and 4.5 ps
+# (BUFx4) more hold at FF for 2.7 and 8.7 ps of setup at SS.
+set hold_trim_cells    {BUFx5_ASAP7_75t_R 2.1 BUFx4_ASAP7_75t_R 4.5}

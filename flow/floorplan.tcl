@@ -264,7 +264,7 @@ spread $issue $east_layer east $pin_corner_gap [expr {$die_height - $pin_corner_
 # Ring port, ring_clk and its scan chain south under the west zone
 set ring     [concat {ring_clk ring_rst_n ring_in_valid ring_in_ready} [bus ring_in_data 64] \
                 {ring_out_valid ring_out_ready} [bus ring_out_data 64] {scan_in[16] scan_out[16]}]
-spread $ring $south_layer south $pin_corner_gap [expr {$core_x + $west_zone - $least_strip}]
+spread $ring $south_layer south $ring_pin_from [expr {$core_x + $west_zone - $least_strip}]
 
 # scan_en east of the ring pins. Its bound to the ring_clk flops is one clk
 # period from a pin that the budget puts half a period late, which leaves

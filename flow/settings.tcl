@@ -44,6 +44,8 @@ set west_layer         M4
 set east_layer         M4
 set south_layer        M5
 set pin_corner_gap     10.0
+# West end of the ring pins on the south edge, from the die's corner
+set ring_pin_from      10.0
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -23,7 +23,7 @@ open_slots.sv
 ../batch_order.sv
 ../link_manager.sv
 ../store_bank.sv
-descriptor_store.sv
+../descriptor_store.sv
 ../issue_unit.sv
 ../async_fifo.sv
 ../ring_node.sv

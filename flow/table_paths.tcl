@@ -5,10 +5,10 @@
 source flow/common.tcl
 
 read_checkpoint $::env(TABLE_DEF) [expr {$::env(TABLE_TREE) ? $timing_corners : {}}] $::env(TABLE_TREE)
+# The routed layout is extracted from its wires.
 if {$::env(TABLE_TREE)} {
   source $platform/setRC.tcl
-  route_setup
-  estimate_parasitics -global_routing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -294,7 +294,8 @@ findings are listed below. Run records are named by their first word.
        (-14.1 ps) is a slot's own due compare, and the flow's repair
        buffers the broadcasts under the fanout limit, so the flat table was
        kept (specification, section 18.2).
-     - R12 (table paths by loop step), S07
+     - R12 (table paths by loop step, trial placement), R13 (table paths
+       placed and routed on the kept layout), S08
    * - DR-13
      - A configuration that reuses the 16-slot design description
        elaborates 16 slots, so the RTL check, bench, coverage, mutants and
@@ -303,21 +304,22 @@ findings are listed below. Run records are named by their first word.
      - The derivative's file list defines 64 slots ahead of the shared
        RTL, and its design description, made by ``flow/s64.mk``, names
        that list and the derivative's bench.
-     - S07 ``rtl``, ``bench``, ``coverage``, ``mutants``, goals
+     - S07 and S08 ``rtl``, ``bench``, ``coverage``, ``mutants``, goals
    * - DR-14
      - ASAP7 sign-off at about 110,000 cells can run out of the machine's
        48 GB at eight threads or beside a build.
      - serious
      - The derivative's sign-off runs alone at four threads from its own
        make target, which records the memory in use every five seconds.
-     - S07 (peak memory and time)
+     - S07 and S08 (peak memory and time)
    * - DR-15
      - The flow's timer reads port hold up to 5.9 ps higher than sign-off,
        so a flow that repairs to 15 ps ends near 9 ps.
      - serious
      - Ports timed as sign-off times them and input hold repaired to 21 ps
        at FF in both modes, as a stage of the derivative's flow.
-     - R12, the port check of ``make s64-checks``, S07
+     - R12, R13 (the port check of ``make s64-checks`` on the kept
+       layout), S07, S08
    * - DR-16
      - The 1.0 overflow over the store rows comes from the row read merge
        on the one horizontal layer over the macros, which no floorplan of
@@ -325,8 +327,10 @@ findings are listed below. Run records are named by their first word.
      - moderate
      - Each overflow after repair is named with its cause by
        ``flow/overflow_causes.py``. The store unit with the row read
-       merged channel by channel was not built.
-     - R12, S07
+       merged bank by bank was built and judged at global route. It
+       removed 55 of 110 tracks before repair but lost 9.9 ps of worst
+       slack, so it was not adopted.
+     - R12, R13 (store judged, overflow by cause), S08
 
 4 Not adopted
 =============

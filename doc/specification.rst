@@ -1470,8 +1470,9 @@ edges. Its RTL file list, ``rtl/s64/files.f``, defines
 16 with the settings of ``flow/settings_s64.tcl`` read after those of 1.0,
 in its own build folder, followed by the input hold rounds of release 1.1
 as a stage of its flow. The figures of this section come from the run
-record "R12 Derivative at 64 slots: synthesis, trial placement and
-floorplan".
+records "R12 Derivative at 64 slots: synthesis, trial placement and
+floorplan" and, for the kept layout, "R13 Derivative closure: placement
+repair, input hold, store and ring pins".
 
 18.1 Size and outline
 ---------------------
@@ -1564,10 +1565,10 @@ table has no region of its own. Its arrivals come from the classifier, its
 appends go to the link RAM and its closes to the batch order in the east,
 and placement pulls it along that flow into the west zone that the wider
 die leaves free. Its registers lie in the west zone and the west end of the
-middle band (x 16 to 75 um, y 72 to 192 um, 10th to 90th percentile),
+middle band (x 18 to 78 um, y 75 to 194 um, 10th to 90th percentile),
 between the ingress flops at the west edge and the store rows. The
-classifier's registers lie at its south-east edge (median x 81 um, y 62 um)
-and the link manager's east of it (x 91 to 133 um). The store write stream
+classifier's registers lie at its south-east edge (median x 83 um, y 65 um)
+and the link manager's east of it (x 93 to 135 um). The store write stream
 keeps its own pipeline stages from the ingress flops, as at 16 slots.
 
 One region is added. Left free, placement pulled the ``ring_clk`` side of
@@ -1582,20 +1583,64 @@ pins and the ``scan_en`` pin.
 18.4 Flow
 ---------
 
-The flow differs from that of 1.0 in three settings and one stage.
+The flow differs from that of 1.0 in four settings and one stage.
 
 * The fanout limit of 63 of release 1.1 is read with the constraints from
   placement on.
 * The outline and the ring region of sections 18.1 and 18.3.
+* Placement is legalized before placement repair. The global placer puts
+  cells in the heap and link channels, which have no rows (section 12.2),
+  and legalization moves them up to 25 um. Repair that runs first sizes
+  drivers for the shorter wires and leaves x1 inverters on the long ones.
+* The input hold rounds resize a lone hold buffer where a slower one
+  covers the shortfall, before they add a buffer.
 * After the router's ECO stage, the input ports are timed as sign-off
   times them and input hold is repaired to 21 ps at FF in both modes, by
   the rounds of release 1.1 (run record "R11 Input hold and fanout ECO on
   the 1.0 layout").
 
+The hold buffer of the rounds adds about 11.7 ps at FF and costs up to
+25 ps of setup at SS on a reset or scan input. A port short of 21 ps by a
+few ps therefore gets its last hold buffer resized instead, with the cells
+below. Their extra hold over the flow's ``BUFx2_ASAP7_75t_R`` was measured
+by sign-off's timing of the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Extra hold at FF (ps)
+     - Used for a shortfall up to (ps)
+   * - ``BUFx5_ASAP7_75t_R``
+     - 2.1
+     - 2.1
+   * - ``BUFx4_ASAP7_75t_R``
+     - 4.5
+     - 4.5
+
 The output transition limit of 150 ps is part of the common constraints
 and holds for both levels.
 
-18.5 Verification
+18.5 Global route overflow
+--------------------------
+
+The derivative keeps the store of 1.0, and with it the store's row read
+merge over the macros (run record "R09 Overflow over the store rows:
+attempts"). After repair the global
+route has 89 single-track overflows, which the detailed router closes
+without a marker. They are 55 tracks of the store's row read, 24 in one
+column at the west edge of the ring box, where the ring unit's nets from
+its pins west of the box enter it, and 10 of heap and issue nets over the
+east macros.
+
+A store with the row read merged bank by bank, and ring pins that start at
+the box's west edge, each removed their share of the tracks but lost
+timing at placement or global route, so neither was adopted (run record
+"R13 Derivative closure: placement repair, input hold, store and ring
+pins").
+
+18.6 Verification
 -----------------
 
 The derivative's testbench is that of release 1.1 at 64 slots, with phases

@@ -190,3 +190,12 @@ standard-cell area without taps and fill, in um2.
      - 80 (R12)
      - 0
      - 20,009
+   * - `r13 <r13_s64_closure.rst>`_
+     - 184bd77, derivative, legalized before placement repair
+     - router's ECO stage, then input hold rounds and GDS
+     - +12.1
+     - 0
+     - +7.7
+     - 89
+     - 0
+     - 20,061

@@ -46,8 +46,10 @@ FLOORPLAN_DIE   = $(if $(FROZEN_DIE),--die $(FROZEN_DIE))
 
 include tools/tools.mk
 
-# A derivative level runs the same stages with its own settings file.
+# A derivative level runs the same stages with its own settings file, which
+# may add constraints to those of every mode.
 LEVEL_SETTINGS ?=
+LEVEL_SDC       = $(if $(LEVEL_SETTINGS),$(shell sed -n 's/^set level_sdc *{\(.*\)}/\1/p' $(LEVEL_SETTINGS)))
 FLOW_ENV        = FLOW_RUN=$(FLOW_DIR) LIB_LIST=$(CELLS)/SS.libs DONT_USE=$(CELLS)/dont_use.txt \
                   NETLIST=$(NETLIST) REPORTS=$(RUN)/reports $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS))
 FLOW_COMMON    := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) constraints/func.sdc constraints/common.sdc \
@@ -165,7 +167,7 @@ $(VIEWS_DIR)/$(DESIGN)_physical.v: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 $(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 	$(VIEW_ENV) VIEW=fast $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_fast.log 2>&1
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc $(LEVEL_SDC)
 	$(VIEW_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_$*.log 2>&1
 
 # Port timing of the timing models in a wrapper that stands for the parent,

@@ -131,7 +131,7 @@ $(ECO_VIEWS)/$(DESIGN)_physical.v: $(ECO_VIEWS)/$(DESIGN)_slow.lib
 $(ECO_VIEWS)/$(DESIGN)_fast.lib: $(ECO_VIEWS)/$(DESIGN)_slow.lib
 	$(ECO_VIEW_ENV) VIEW=fast $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/13_views_fast.log 2>&1
 
-$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc
+$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc $(LEVEL_SDC)
 	$(ECO_VIEW_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/13_views_$*.log 2>&1
 
 .PRECIOUS: $(ECO_REPORTS)/views_arrival_%.txt

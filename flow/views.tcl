@@ -16,7 +16,8 @@ set rules     $platform/rcx_patterns.rules
 # Written from a session of their own, since constraints read later add to
 # the earlier ones. The written file holds every constraint resolved, so it
 # sources nothing. The port budgets count from the mean clock arrival, so
-# the slow corner's parasitics are read first.
+# the slow corner's parasitics are read first. A level's own constraints,
+# such as the derivative's fanout limit, hold in every mode.
 if {$view in {func shift}} {
   read_libraries [dict create slow [dict get $timing_corners slow]]
   read_def $def
@@ -24,6 +25,9 @@ if {$view in {func shift}} {
   read_spef $views_dir/$top.spef
   set ::clock_tree_built 1
   read_sdc constraints/$view.sdc
+  foreach sdc $level_sdc {
+    read_sdc $sdc
+  }
   write_sdc $views_dir/${top}_$view.sdc
   exit
 }

@@ -4,6 +4,11 @@
 
 source flow/common.tcl
 
+# A session beside other runs takes the thread count that make passes.
+if {[info exists ::env(VIEW_THREADS)]} {
+  set_thread_count $::env(VIEW_THREADS)
+}
+
 set view      $::env(VIEW)
 set views_dir $::env(VIEWS_DIR)
 set def       $::env(FINAL_DIR)/$top.def

@@ -4,6 +4,10 @@
 
 source flow/common.tcl
 
+if {[info exists ::env(VIEW_THREADS)]} {
+  set_thread_count $::env(VIEW_THREADS)
+}
+
 set step      $::env(STEP)
 set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)

@@ -143,6 +143,14 @@ $(ECO_REPORTS)/views_compare_%.txt: $(ECO_REPORTS)/views_arrival_%.txt $(ECO_VIE
 	$(ECO_VIEW_ENV) STEP=model CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(ECO_LOGS)/14_views_compare_$*.log 2>&1
 	grep '^views_compare' $(ECO_LOGS)/14_views_compare_$*.log > $@
 
+# Each model's port slack less the layout's, by interface, in function
+# mode: setup of the slow model at SS, hold of the fast model at FF
+$(ECO_REPORTS)/views_against_layout.txt: flow/views_against_layout.py $(ECO_REPORTS)/views_compare_slow.txt \
+  $(ECO_REPORTS)/views_compare_fast.txt $(ECO_REPORTS)/ports_func_SS.txt $(ECO_REPORTS)/ports_func_FF.txt
+	python3 flow/views_against_layout.py --out $@ \
+	  --setup $(ECO_REPORTS)/views_compare_slow.txt $(ECO_REPORTS)/ports_func_SS.txt \
+	  --hold $(ECO_REPORTS)/views_compare_fast.txt $(ECO_REPORTS)/ports_func_FF.txt
+
 $(ECO_PLAN_PIC): $(ECO_FINAL_DEF) flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(ECO_FINAL_DEF) $(FLOORPLAN_LEFS) --out $@
 

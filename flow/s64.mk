@@ -20,7 +20,7 @@ S64_VARS       := RUN=$(S64_RUN) RTL_FILES=rtl/s64/files.f LEVEL_SETTINGS=flow/s
 S64_SIGNOFF_THREADS := 4
 S64_SIGNOFF_FLAGS   ?=
 
-.PHONY: s64-bench s64-layout s64-checks s64-table-paths s64-overflow s64-test signoff-s64 s64-signoff-run
+.PHONY: s64-bench s64-layout s64-views s64-checks s64-table-paths s64-overflow s64-test signoff-s64 s64-signoff-run
 
 s64-%:
 	$(MAKE) $(S64_VARS) $*
@@ -70,6 +70,20 @@ s64-table-paths:
 	$(S64_TABLE_ENV) TABLE_DEF=$(S64_RUN)/flow/10_eco.def TABLE_TREE=1 TABLE_REPORT=$(S64_RUN)/reports/table_routed.txt \
 	  $(LAYOUT) flow/table_paths.tcl > $(S64_RUN)/logs/table_routed.log 2>&1
 	cat $(S64_RUN)/reports/table_placed.txt $(S64_RUN)/reports/table_routed.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views of 1.1 from the port hold database, with the fanout limit in
+# both constraint files, and the models' port timing in a parent wrapper
+# set against the layout's
+S64_VIEWS      := $(addprefix $(S64_HOLD)/views/,$(VIEW_FILES)) \
+                  $(foreach corner,slow fast,$(S64_HOLD)/reports/views_compare_$(corner).txt) \
+                  $(S64_HOLD)/reports/views_against_layout.txt
+
+s64-views:
+	$(MAKE) $(S64_VARS) $(S64_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Own checks and sign-off

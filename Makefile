@@ -149,7 +149,10 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
 # and one constraint file a mode, each view from a session of its own
 VIEW_FILES     := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).spef \
                   $(DESIGN).v $(DESIGN)_physical.v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
-VIEW_ENV        = $(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(THREADS)
+# A level whose views drop tap and fill cells by master (flow/views.tcl)
+PHYSICAL_BY_MASTER ?=
+VIEW_ENV        = $(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(THREADS) \
+                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1)
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 

@@ -112,7 +112,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds_merge.py
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='(fakeram|fakeregfile).*' \
 	  -r flow/gds_merge.py > $(ECO_LOGS)/12_gds.log 2>&1
 
-ECO_VIEW_ENV    = $(ECO_ENV) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) VIEW_THREADS=$(THREADS)
+ECO_VIEW_ENV    = $(ECO_ENV) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) VIEW_THREADS=$(THREADS) \
+                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1)
 
 eco1-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES)) $(ECO_REPORTS)/views_compare_slow.txt \
             $(ECO_REPORTS)/views_compare_fast.txt $(ECO_PICTURE) $(ECO_PLAN_PIC)

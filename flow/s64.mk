@@ -14,7 +14,8 @@ S64_SOURCES    := signoff/power_sources_s64.toml
 S64_VARS       := RUN=$(S64_RUN) RTL_FILES=rtl/s64/files.f LEVEL_SETTINGS=flow/settings_s64.tcl \
                   SIGNOFF_CONFIG=$(S64_CONFIG) FROZEN_DIE="318.33 238.68" EQUIV_DIR=$(BUILD)/verify_s64 \
                   ECO_RUN=$(S64_HOLD) ECO_VERIFY=$(BUILD)/verify_s64 \
-                  ECO_PICTURE=$(BUILD)/$(S64_NAME)_layout.png ECO_PLAN_PIC=$(BUILD)/$(S64_NAME)_floorplan.svg
+                  ECO_PICTURE=$(BUILD)/$(S64_NAME)_layout.png ECO_PLAN_PIC=$(BUILD)/$(S64_NAME)_floorplan.svg \
+                  PHYSICAL_BY_MASTER=1
 
 # The sign-off of 110,000 cells runs alone, at four threads at most.
 S64_SIGNOFF_THREADS := 4

@@ -68,7 +68,22 @@ write_timing_model -corner $corner -library_name ${top}_$corner $views_dir/${top
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
 
-  # Logic alone, and every cell with the supply pins for layout checks
-  write_verilog -remove_cells [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}] $views_dir/$top.v
+  # Logic alone, and every cell with the supply pins for layout checks.
+  # Tap, fill and decap cells have no Liberty, so get_lib_cells finds none
+  # of them and the logic netlist of 1.0 and 1.1 holds them all. A level
+  # that sets PHYSICAL_BY_MASTER leaves them out by their masters' names;
+  # the released levels keep the netlist that they were issued with.
+  set physical_cells [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}]
+  if {[info exists ::env(PHYSICAL_BY_MASTER)]} {
+    set physical_cells {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+          lappend physical_cells [$master getName]
+        }
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $views_dir/$top.v
   write_verilog -include_pwr_gnd $views_dir/${top}_physical.v
 }

@@ -18,7 +18,8 @@ These notes describe release 1.1. It is the routed layout of release 1.0
 with an ECO that put hold buffers in front of the input ends and split
 the nets of more than 63 loads (run record "R11 Input hold and fanout ECO
 on the 1.0 layout"). Ports, pins, outline, clock tree and the place of
-every cell of 1.0 are unchanged.
+every cell of 1.0 are unchanged. Section 11 gives what differs for the
+derivative ``dispatcher_s64`` at 64 open-batch slots.
 
 Figures are named by the run that produced them. Sign-off figures of 1.1
 come from the whole sign-off of the ECO from an empty checkout (run record
@@ -570,8 +571,8 @@ and not committed. ``make final views`` still builds those of 1.0 into
        driving cells
    * - Netlist
      - ``dispatcher.v``
-     - Final netlist with the scan chains, without tap, fill and decap
-       cells
+     - Final netlist with the scan chains. It still holds the tap and fill
+       cells, which have no Liberty view (section 11.6).
    * - Physical netlist
      - ``dispatcher_physical.v``
      - All cells with their supply pins, for layout checks
@@ -656,3 +657,427 @@ Sign-off judges the flat layout and not the views, and its check of a
 parent against its blocks did not apply to this one-level design. No
 parent has been placed, routed or timed with its own clock tree against
 the views.
+
+11 Derivative at 64 slots
+=========================
+
+11.1 Design
+-----------
+
+``dispatcher_s64`` is the dispatcher at the 64 open-batch slots of the
+plan (specification, section 18). Only the open-batch table grows. Ports,
+protocols, macros, clocks, modes, port budgets and pin edges are those of
+release 1.1, so sections 3 and 5 to 9 hold for the derivative except where
+this section differs. Its layout runs the stages of 1.0 on its own outline,
+followed by the input hold rounds of release 1.1, whose final database
+(``build/dispatcher_s64/port_hold/final``) gives the views.
+
+The figures of this section come from a trial layout of the derivative,
+built by ``make s64-layout`` at commit dde6af3, and from the views that
+``make s64-views`` wrote from it. The trial layout was not signed off, and
+its figures are to be replaced by those of the derivative's sign-off of
+record. Figures that rest on the typical-only SRAM models are marked as
+estimates (section 9).
+
+The differences from release 1.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Derivative (trial layout)
+   * - Open-batch slots
+     - 16
+     - 64
+   * - Synthesized cells, registers
+     - 82,305, 20,073
+     - 110,333, 24,971
+   * - Die
+     - 303.21 x 227.34 um
+     - 318.33 x 238.68 um
+   * - Utilization of cells and macros, routed
+     - 65.5%
+     - 65.1%
+   * - Flops in each ``clk`` scan chain
+     - 1,228 or 1,229
+     - 1,534 or 1,535
+   * - Fanout limit of 63 loads
+     - in ``eco/fanout.sdc`` only
+     - also in both view SDC files
+   * - Logic netlist
+     - holds tap and fill cells
+     - without tap and fill cells
+   * - Views folder
+     - ``build/dispatcher_eco1/views/``
+     - ``build/dispatcher_s64/port_hold/views/``
+
+The view files, the cell (``dispatcher``) and the Liberty libraries
+(``dispatcher_slow``, ``dispatcher_fast``) have the same names as those of
+1.1. A parent that reads the views of both levels must rename one set.
+The ``ring_clk`` chain keeps 417 flops, and the longest chain takes 1,535
+shifts, 15.4 us at 100 MHz (stitch report of the trial layout).
+
+11.2 Outline and pins
+---------------------
+
+The outline is a 4:3 rectangle, frozen with the derivative's RTL
+(specification, section 18.1). Its figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Die (outline)
+     - 318.33 x 238.68 um, 75,979 um2
+   * - Core
+     - 314.01 x 234.36 um, 73,591 um2, lower left corner at (2.16, 2.16)
+   * - Utilization of cells and macros
+     - 62.0% at the start, 65.1% routed (trial layout)
+   * - Orientation and origin
+     - as in section 1
+
+The signal pins are those of 1.1 in number, layer and size, at least
+10 um from the corners. They are listed by edge below, as read from the
+final DEF of the trial layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 8 30 20
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Span (um)
+     - Spacing
+   * - West
+     - Ingress
+     - 259
+     - M4
+     - y 10.43 to 228.25
+     - 0.82 or 0.86 um
+   * - East
+     - Issue and credit
+     - 296
+     - M4
+     - y 10.38 to 228.30
+     - 0.72 or 0.77 um
+   * - South
+     - Ring, clocks, resets, scan
+     - 171
+     - M5
+     - x 10.14 to 307.07
+     - by group
+
+The data buses run from bit 0 at the south end, and the control pins sit
+between their two halves. ``sq_valid``, ``sq_ready`` and ``sq_last`` lie
+at y 118.48 to 120.20, and the issue control, deadline and ``crd_return``
+pins at y 104.94 to 133.74. The south edge holds the four groups of 1.1,
+listed below from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Group
+     - Ports
+     - x (um)
+   * - Ring
+     - ``ring_clk``, ``ring_rst_n``, ring port, ``scan_in[16]``,
+       ``scan_out[16]``, in the order of section 2
+     - 10.14 to 52.86
+   * - Scan enable
+     - ``scan_en``
+     - 60.54
+   * - Scan chains of ``clk``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, in chain order
+     - 85.88 to 307.07
+   * - Clock and reset
+     - ``rst_n``, ``clk``
+     - 187.88, 195.90
+
+``ring_clk`` and ``ring_rst_n`` are the westmost pins, at x 10.14 and
+10.48, and ``rst_n`` and ``clk`` stand between the pins of chains 6 and 7.
+
+11.3 Power feeds
+----------------
+
+The supply pins are the M9 straps of the mesh, as in section 4.1. They are
+listed below (trial layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 34 24
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Centre lines, x (um)
+     - Span, y (um)
+   * - ``VDD``
+     - M9
+     - 58
+     - 1.6 um
+     - 6.21 to 314.01, pitch 5.4
+     - 2.15 to 236.53
+   * - ``VSS``
+     - M9
+     - 58
+     - 1.6 um
+     - 3.51 to 311.31, pitch 5.4
+     - 2.15 to 236.53
+
+The bump plan is that of section 4.2 on the larger die: 30 ``VDD`` and 30
+``VSS`` pads of about 16 um, alternating 25 um apart along five rows 50 um
+apart, each row shifted by 25 um from the one below, with a pad of each
+rail over each heap column pair at the east end. The pad centres are
+listed below, in block coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Rows, y (um)
+     - ``VDD`` pads, x (um)
+     - ``VSS`` pads, x (um)
+   * - 19.34, 119.34, 219.34
+     - 19.75 to 269.75, pitch 50 (6 a row)
+     - 44.75 to 294.75, pitch 50 (6 a row)
+   * - 69.34, 169.34
+     - 44.75 to 294.75, pitch 50 (6 a row)
+     - 19.75 to 269.75, pitch 50 (6 a row)
+
+Sign-off takes four points on each M9 strap of the rail under a pad, 2 um
+and 6 um either side of the pad centre in y, which gives 312 points for
+``VDD`` and 328 for ``VSS``. ``make s64-layout`` generates them with
+``flow/power_sources.py`` from the final DEF of the port hold database into
+``signoff/power_sources_s64.toml``, which is committed because sign-off
+reads it. The script places the pads from the die and the heap macros
+and stops if a pad has no strap of its rail beneath it. On the trial
+layout it wrote the committed file unchanged.
+
+The static drop was computed only by the sign-off of run record "S07
+First sign-off of the 64-slot derivative, and freeze", on an earlier
+layout of the derivative: 1.96% on ``VDD`` and 1.50% on ``VSS``, both
+estimates. That leaves the parent 0.04% (0.3 mV) on
+``VDD``, so the bumps must land on the places above. The drop of the trial
+layout was not computed.
+
+11.4 Clocks
+-----------
+
+The clocks and modes are those of section 5: ``clk`` at 1.1 GHz (909 ps)
+and ``ring_clk`` at 200 MHz (5 ns), asynchronous to each other, and scan
+shift with both clocks at 100 MHz from the tester. The clock pins are
+listed below with their capacitance in the Liberty views (trial layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 25 25
+
+   * - Clock
+     - Functional frequency
+     - Pin x (um)
+     - Capacitance, SS and FF
+     - Driver assumed
+   * - ``clk``
+     - 1.1 GHz (909 ps)
+     - 195.90
+     - 16.80 fF, 17.26 fF
+     - ``BUFx8_ASAP7_75t_R``
+   * - ``ring_clk``
+     - 200 MHz (5 ns)
+     - 10.14
+     - 6.60 fF, 7.06 fF
+     - ``BUFx8_ASAP7_75t_R``
+
+The table below gives the insertion latency that the Liberty views carry
+(rising edge, 10 ps input transition) and the mean register arrival that
+``make s64-views`` reads from the layout with no driving cell on the clock,
+as the views are written (trial layout). Sign-off's mean arrival, which
+counts through the assumed driver, was not measured on the trial layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Views, shortest (ps)
+     - Views, longest (ps)
+     - Mean arrival (ps)
+   * - ``clk``
+     - SS
+     - 212.1
+     - 283.8
+     - 224.0
+   * - ``clk``
+     - FF
+     - 129.4
+     - 168.4
+     - 140.6
+   * - ``ring_clk``
+     - SS
+     - 62.8
+     - 75.7
+     - 66.0
+   * - ``ring_clk``
+     - FF
+     - 39.2
+     - 49.1
+     - 41.9
+
+11.5 Port timing of the views
+-----------------------------
+
+The port budgets of section 6 apply unchanged. ``make s64-views`` times the
+slow and fast models in the wrapper of section 10 and sets each port's
+slack against the same port's slack on the final layout, timed as
+sign-off times it (the port tables that the port check reads, function
+mode). The results are listed below by interface, setup at SS and hold at FF, in
+ps (trial layout). The difference is model minus layout, positive where
+the model is more optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 21 14 21
+
+   * - Ports
+     - Count
+     - Setup, layout worst
+     - Setup difference, median and range
+     - Hold, layout worst
+     - Hold difference, median and range
+   * - Ingress inputs
+     - 258
+     - +36.5
+     - +18.5 (+13.8 to +37.3)
+     - +21.0
+     - +14.2 (+6.5 to +17.7)
+   * - ``sq_ready``
+     - 1
+     - +74.6
+     - +1.4
+     - +83.7
+     - +0.7
+   * - Issue outputs
+     - 288
+     - +50.5
+     - +3.2 (-2.8 to +22.8)
+     - +47.8
+     - +1.2 (-6.7 to +6.3)
+   * - ``crd_return``
+     - 8
+     - +247.3
+     - +19.6 (+17.0 to +22.0)
+     - +27.7
+     - +13.6 (+12.6 to +15.7)
+   * - Ring inputs
+     - 65
+     - +1,703.2
+     - +7.7 (-19.6 to +9.1)
+     - +21.4
+     - +5.3 (+4.8 to +6.9)
+   * - Ring outputs
+     - 66
+     - +2,075.0
+     - +2.4 (-1.9 to +5.0)
+     - +52.9
+     - +3.5 (+1.8 to +8.3)
+   * - Reset and scan inputs
+     - 20
+     - +11.7
+     - +20.4 (+6.0 to +27.0)
+     - +21.0
+     - +13.2 (+5.6 to +17.0)
+   * - ``scan_out``
+     - 17
+     - +132.0
+     - +4.5 (-0.3 to +16.0)
+     - +83.0
+     - +1.5 (-2.3 to +5.9)
+
+The inputs read better in the wrapper than on the layout, by about the
+same medians as in 1.1 and for the cause given in section 10. One input
+lies outside the rule of section 10. The model of ``sq_data[12]`` reads
+37.3 ps more setup than the layout (+73.8 against +36.5 ps), 5.3 ps beyond
+the 32 ps that the rule keeps. On the layout its path runs from a
+repair buffer (``BUFx2``) over 17.7 fF of wire to a hold buffer that the
+flow's own hold repair placed near the port flop, with a 149 ps edge at
+that buffer. The cause of the model's reading was not traced further. The next ingress input differs by
+24.0 ps. Until the sign-off of record is compared, a parent that does not
+derate its clock tree should keep 38 ps of setup on the ingress inputs
+against the derivative's models, and 32 ps on the other inputs. The hold
+rule of 20 ps holds, since no input differs by more than 17.7 ps, and
+with the minimum delay of 0 the fast model shows at least 26.7 ps of hold
+at every input (``ring_in_data[60]``). The most pessimistic port is
+``ring_out_ready``, whose model reads 19.6 ps less setup than the layout,
+with over 1.6 ns left on both. ``ring_in_data[62]`` has no arc, as in 1.1.
+No port arc starts or ends at a macro, so these figures are not
+estimates.
+
+11.6 Hand-off views
+-------------------
+
+``make s64-views`` writes the views of section 10 from the port hold
+database into ``build/dispatcher_s64/port_hold/views/``, each timing model
+and each constraint file in a session of its own, and the reports of
+section 11.5 into ``build/dispatcher_s64/port_hold/reports/``. It needs
+the database that ``make s64-layout`` builds and adds no layout step of
+its own. The files are listed below with their sizes on the trial layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - File
+     - Size
+     - Content, where it differs from section 10
+   * - ``dispatcher.gds``
+     - 245.2 MB
+     -
+   * - ``dispatcher.lef``
+     - 118 kB
+     -
+   * - ``dispatcher_slow.lib``
+     - 1.94 MB
+     -
+   * - ``dispatcher_fast.lib``
+     - 1.92 MB
+     -
+   * - ``dispatcher.spef``
+     - 211.4 MB
+     -
+   * - ``dispatcher.v``
+     - 18.4 MB
+     - Without tap and fill cells
+   * - ``dispatcher_physical.v``
+     - 70.5 MB
+     -
+   * - ``dispatcher_func.sdc``
+     - 439 kB
+     - With the fanout limit of 63 loads
+   * - ``dispatcher_shift.sdc``
+     - 439 kB
+     - With the fanout limit of 63 loads
+   * - ``views_compare_slow.txt``, ``views_compare_fast.txt``
+     - 38 kB each
+     - Port slack of each model in the wrapper
+   * - ``ports_func_SS.txt``, ``ports_func_FF.txt``
+     - 27 kB each
+     - Port slack of the final layout in function mode, on its own
+       extraction (``final.spef``, 279.8 MB)
+   * - ``views_against_layout.txt``
+     - 2 kB
+     - The comparison of section 11.5
+
+The fanout limit stands in each constraint file as ``set_max_fanout 63``
+on the design, as the derivative's sign-off reads it in both modes. The
+logic netlist leaves out the tap and fill cells by their masters' names,
+since they have no Liberty view. The views of 1.0 and 1.1 are built as
+they were issued, and their netlist still holds these cells.

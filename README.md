@@ -81,7 +81,7 @@ built, not committed. The integration notes are in
 | Abstract LEF | `dispatcher.lef` | `make eco1-views` | all |
 | Liberty timing model | `dispatcher_slow.lib` | `make eco1-views` | SS, 0.63 V, 100 C |
 | Liberty timing model | `dispatcher_fast.lib` | `make eco1-views` | FF, 0.77 V, 0 C |
-| Routed netlist, logic only | `dispatcher.v` | `make eco1-views` | all |
+| Routed netlist, logic only (1.1: with tap and fill cells) | `dispatcher.v` | `make eco1-views` | all |
 | Routed netlist with physical cells | `dispatcher_physical.v` | `make eco1-views` | all |
 | Parasitics | `dispatcher.spef` | `make eco1-views` | one extraction for both corners |
 | Constraints | `dispatcher_func.sdc` | `make eco1-views` | func |
@@ -89,7 +89,11 @@ built, not committed. The integration notes are in
 | Port timing of the models in a parent wrapper | `build/dispatcher_eco1/reports/views_compare_slow.txt`, `_fast.txt` | `make eco1-views` | setup at SS, hold at FF |
 
 The constraint views hold the constraints of 1.0. The fanout limit of 1.1
-stands in `eco/fanout.sdc`, which the parent may read after them.
+stands in `eco/fanout.sdc`, which the parent may read after them. The
+derivative's views, from `make s64-views` into
+`build/dispatcher_s64/port_hold/views/`, hold the fanout limit in both
+constraint files, and their logic netlist leaves out the tap and fill
+cells (integration notes, section 11).
 
 ## Derivative at 64 open-batch slots
 
@@ -157,6 +161,7 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 | `make early` | `signoff run --early` on the placed DEF |
 | `tb/run.sh` | Every bench run in Verilator (`--four-state` for the four-state simulator) |
 | `make s64-place`, `make s64-layout` | The derivative through placement, or through routing, input hold rounds, GDS and pictures (any main target as `s64-TARGET`) |
+| `make s64-views` | The derivative's hand-off views from its port hold database, the models' port timing in a parent wrapper and its difference from the layout's |
 | `make s64-checks` | The derivative's floorplan, route, port, cell list, scan, reset and equivalence checks |
 | `make signoff-s64` | The derivative from an empty build folder to its whole sign-off, alone at four threads |
 | `tb/s64/run.sh` | Every run of the derivative's bench in Verilator |

@@ -112,7 +112,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds_merge.py
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='(fakeram|fakeregfile).*' \
 	  -r flow/gds_merge.py > $(ECO_LOGS)/12_gds.log 2>&1
 
-ECO_VIEW_ENV    = $(ECO_ENV) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS)
+ECO_VIEW_ENV    = $(ECO_ENV) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) VIEW_THREADS=$(THREADS) \
+                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1)
 
 eco1-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES)) $(ECO_REPORTS)/views_compare_slow.txt \
             $(ECO_REPORTS)/views_compare_fast.txt $(ECO_PICTURE) $(ECO_PLAN_PIC)
@@ -131,7 +132,7 @@ $(ECO_VIEWS)/$(DESIGN)_physical.v: $(ECO_VIEWS)/$(DESIGN)_slow.lib
 $(ECO_VIEWS)/$(DESIGN)_fast.lib: $(ECO_VIEWS)/$(DESIGN)_slow.lib
 	$(ECO_VIEW_ENV) VIEW=fast $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/13_views_fast.log 2>&1
 
-$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc
+$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc $(LEVEL_SDC)
 	$(ECO_VIEW_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/13_views_$*.log 2>&1
 
 .PRECIOUS: $(ECO_REPORTS)/views_arrival_%.txt
@@ -142,6 +143,14 @@ $(ECO_REPORTS)/views_arrival_%.txt: $(ECO_VIEWS)/$(DESIGN)_slow.lib flow/views_c
 $(ECO_REPORTS)/views_compare_%.txt: $(ECO_REPORTS)/views_arrival_%.txt $(ECO_VIEWS)/$(DESIGN)_%.lib
 	$(ECO_VIEW_ENV) STEP=model CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(ECO_LOGS)/14_views_compare_$*.log 2>&1
 	grep '^views_compare' $(ECO_LOGS)/14_views_compare_$*.log > $@
+
+# Each model's port slack less the layout's, by interface, in function
+# mode: setup of the slow model at SS, hold of the fast model at FF
+$(ECO_REPORTS)/views_against_layout.txt: flow/views_against_layout.py $(ECO_REPORTS)/views_compare_slow.txt \
+  $(ECO_REPORTS)/views_compare_fast.txt $(ECO_REPORTS)/ports_func_SS.txt $(ECO_REPORTS)/ports_func_FF.txt
+	python3 flow/views_against_layout.py --out $@ \
+	  --setup $(ECO_REPORTS)/views_compare_slow.txt $(ECO_REPORTS)/ports_func_SS.txt \
+	  --hold $(ECO_REPORTS)/views_compare_fast.txt $(ECO_REPORTS)/ports_func_FF.txt
 
 $(ECO_PLAN_PIC): $(ECO_FINAL_DEF) flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(ECO_FINAL_DEF) $(FLOORPLAN_LEFS) --out $@

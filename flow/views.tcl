@@ -4,6 +4,11 @@
 
 source flow/common.tcl
 
+# A session beside other runs takes the thread count that make passes.
+if {[info exists ::env(VIEW_THREADS)]} {
+  set_thread_count $::env(VIEW_THREADS)
+}
+
 set view      $::env(VIEW)
 set views_dir $::env(VIEWS_DIR)
 set def       $::env(FINAL_DIR)/$top.def
@@ -16,7 +21,8 @@ set rules     $platform/rcx_patterns.rules
 # Written from a session of their own, since constraints read later add to
 # the earlier ones. The written file holds every constraint resolved, so it
 # sources nothing. The port budgets count from the mean clock arrival, so
-# the slow corner's parasitics are read first.
+# the slow corner's parasitics are read first. A level's own constraints,
+# such as the derivative's fanout limit, hold in every mode.
 if {$view in {func shift}} {
   read_libraries [dict create slow [dict get $timing_corners slow]]
   read_def $def
@@ -24,6 +30,9 @@ if {$view in {func shift}} {
   read_spef $views_dir/$top.spef
   set ::clock_tree_built 1
   read_sdc constraints/$view.sdc
+  foreach sdc $level_sdc {
+    read_sdc $sdc
+  }
   write_sdc $views_dir/${top}_$view.sdc
   exit
 }
@@ -59,7 +68,22 @@ write_timing_model -corner $corner -library_name ${top}_$corner $views_dir/${top
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
 
-  # Logic alone, and every cell with the supply pins for layout checks
-  write_verilog -remove_cells [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}] $views_dir/$top.v
+  # Logic alone, and every cell with the supply pins for layout checks.
+  # Tap, fill and decap cells have no Liberty, so get_lib_cells finds none
+  # of them and the logic netlist of 1.0 and 1.1 holds them all. A level
+  # that sets PHYSICAL_BY_MASTER leaves them out by their masters' names;
+  # the released levels keep the netlist that they were issued with.
+  set physical_cells [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}]
+  if {[info exists ::env(PHYSICAL_BY_MASTER)]} {
+    set physical_cells {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+          lappend physical_cells [$master getName]
+        }
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $views_dir/$top.v
   write_verilog -include_pwr_gnd $views_dir/${top}_physical.v
 }

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// slot_runs.sv : open-batch slot cases of the dispatcher testbench
+// slot_runs.sv : slot and append queue cases of the dispatcher testbench
 // ----------------------------------------------------------------------------
 
 // Included in the body of dispatcher_env. The slot count is the bench's own
@@ -229,4 +229,59 @@
     else
       $display("SUMMARY %s: cover_slot_joins: joins into slots 0 to %0d", test, SLOTS - 1);
     slot_restore("every slot joined");
+  endtask
+
+  // ==========================================================================
+  // Append queue depth
+  // ==========================================================================
+
+  localparam int APPEND_HOLD    = 1800;
+  localparam int APPEND_PERIOD  = 40;
+  localparam int APPEND_RELEASE = 2000;
+  localparam int APPEND_ROUNDS  = 3;
+
+  // Every engine returns at most one held credit per period, engine e in
+  // the cycles where cyc + 3e is a multiple of the period. No random number
+  // is drawn, so the course is the same at every seed.
+  task automatic credits_paced(int period, int length);
+    for (int t = 0; t < length; t++) begin
+      @(negedge clk);
+      for (int e = 0; e < 8; e++)
+        credit_mode[e] = ((cyc + 3 * e) % period == 0) ? CREDIT_PROMPT : CREDIT_HOLD;
+    end
+    set_credits(CREDIT_HOLD);
+  endtask
+
+  // Batches of two from eight keys of class 0 in turn, from the power-on
+  // reset. While the ingress runs, the allocator goes round the four link
+  // banks, so each key keeps to one bank. The budgets lie 200 ticks apart,
+  // more than a hold lasts, so the held batches issue key by key and the
+  // walk stays on one bank. Credits are held until the records run out, so
+  // the table and the ingress stall and the frees of the walk become free
+  // writes to that bank. The paced release then ends the stall while a
+  // key's batches walk, and the arrivals that reuse its freed indices
+  // append to tails in the same bank.
+  task automatic append_phase();
+    ring_write(REG_MAX_BATCH, 2);
+    for (int t = 0; t < 8; t++) set_budget(t, 0, 3000 - 200 * t);
+    ring_flush();
+    keys.delete();
+    for (int k = 0; k < 8; k++) keys.push_back('{cls: 0, alg: k, dict: 16'h7400 + k});
+    for (int round = 0; round < APPEND_ROUNDS; round++) begin
+      set_credits(CREDIT_HOLD);
+      fork
+        for (int i = 0; i < 1000; i++) begin
+          while (src_q.size() >= 4) @(posedge clk);
+          push_key(i % 8, i % 8);
+        end
+        begin
+          cycles(APPEND_HOLD);
+          credits_paced(APPEND_PERIOD, APPEND_RELEASE);
+          set_credits(CREDIT_PROMPT);
+        end
+      join
+      drain("four appends queued", 4000);
+    end
+    ring_write(REG_MAX_BATCH, 8);
+    ring_flush();
   endtask

@@ -37,9 +37,9 @@ grep -v -e '^ *$' -e '^ *#' -e '^ *//' "$rtl_list" | sed "s|^|$rtl_dir/|" > "$sr
 ls tb/cells/*.sv tb/macros/*.sv >> "$src/files.f"
 printf '%s\n' tb/dispatcher_tb_pkg.sv "$src/dispatcher_env.sv" tb/dispatcher_tb.sv >> "$src/files.f"
 
-# Build
+# Build, with the covers that read the RTL's own names
 verilator --binary --timing -j 4 --top-module dispatcher_tb -f "$src/files.f" +incdir+tb/s64 \
-  +define+BENCH_OPEN_SLOTS=$slots -Mdir "$work/obj" -Wno-fatal -Wno-lint -Wno-style -o dispatcher_tb \
+  +define+BENCH_OPEN_SLOTS=$slots +define+BENCH_RTL_PROBES -Mdir "$work/obj" -Wno-fatal -Wno-lint -Wno-style -o dispatcher_tb \
   > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; echo "build failed"; exit 1; }
 
 # Runs

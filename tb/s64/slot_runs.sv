@@ -240,6 +240,22 @@
   localparam int APPEND_RELEASE = 2000;
   localparam int APPEND_ROUNDS  = 3;
 
+  bit append_watch;
+  int append_full_pops;
+
+  initial begin
+    append_watch = 0;
+    append_full_pops = 0;
+  end
+
+`ifdef BENCH_RTL_PROBES
+  // The queue is internal, so this cover reads the RTL's own names. The
+  // synthesized form keeps none of them and is built without the define.
+  always @(posedge clk)
+    if (append_watch && dispatcher_tb.dut.u_link_manager.aq_pop && dispatcher_tb.dut.u_link_manager.aq_count == 3'd4)
+      append_full_pops++;
+`endif
+
   // Every engine returns at most one held credit per period, engine e in
   // the cycles where cyc + 3e is a multiple of the period. No random number
   // is drawn, so the course is the same at every seed.
@@ -267,6 +283,7 @@
     ring_flush();
     keys.delete();
     for (int k = 0; k < 8; k++) keys.push_back('{cls: 0, alg: k, dict: 16'h7400 + k});
+    append_watch = 1;
     for (int round = 0; round < APPEND_ROUNDS; round++) begin
       set_credits(CREDIT_HOLD);
       fork
@@ -282,6 +299,17 @@
       join
       drain("four appends queued", 4000);
     end
+    append_watch = 0;
     ring_write(REG_MAX_BATCH, 8);
     ring_flush();
+
+    // cover: four appends queued at a pop
+`ifdef BENCH_RTL_PROBES
+    if (append_full_pops == 0)
+      sb.fail("cover_append_depth", "no pop with four appends queued in the phase");
+    else
+      $display("SUMMARY %s: cover_append_depth: %0d pops with four appends queued", test, append_full_pops);
+`else
+    $display("SUMMARY %s: cover_append_depth not checked, the RTL's names are not visible", test);
+`endif
   endtask

@@ -672,12 +672,13 @@ this section differs. Its layout runs the stages of 1.0 on its own outline,
 followed by the input hold rounds of release 1.1, whose final database
 (``build/dispatcher_s64/port_hold/final``) gives the views.
 
-The figures of this section come from a trial layout of the derivative,
-built by ``make s64-layout`` at commit dde6af3, and from the views that
-``make s64-views`` wrote from it. The trial layout was not signed off, and
-its figures are to be replaced by those of the derivative's sign-off of
-record. Figures that rest on the typical-only SRAM models are marked as
-estimates (section 9).
+The figures of this section come from the layout of the derivative's
+sign-off of record (run record "S08 Sign-off of record of the 64-slot
+derivative, empty checkout", commit 3b4900d), and from the views that
+``make s64-views`` wrote from it. A trial layout built at commit dde6af3
+had the same final DEF, byte for byte, and gave the same views. Figures
+that rest on the typical-only SRAM models are marked as estimates
+(section 9).
 
 The differences from release 1.1 are listed below.
 
@@ -687,7 +688,7 @@ The differences from release 1.1 are listed below.
 
    * - Item
      - Release 1.1
-     - Derivative (trial layout)
+     - Derivative (S08)
    * - Open-batch slots
      - 16
      - 64
@@ -717,7 +718,7 @@ The view files, the cell (``dispatcher``) and the Liberty libraries
 (``dispatcher_slow``, ``dispatcher_fast``) have the same names as those of
 1.1. A parent that reads the views of both levels must rename one set.
 The ``ring_clk`` chain keeps 417 flops, and the longest chain takes 1,535
-shifts, 15.4 us at 100 MHz (stitch report of the trial layout).
+shifts, 15.4 us at 100 MHz (stitch report of S08).
 
 11.2 Outline and pins
 ---------------------
@@ -736,13 +737,13 @@ The outline is a 4:3 rectangle, frozen with the derivative's RTL
    * - Core
      - 314.01 x 234.36 um, 73,591 um2, lower left corner at (2.16, 2.16)
    * - Utilization of cells and macros
-     - 62.0% at the start, 65.1% routed (trial layout)
+     - 62.0% at the start, 65.1% routed (S08)
    * - Orientation and origin
      - as in section 1
 
 The signal pins are those of 1.1 in number, layer and size, at least
 10 um from the corners. They are listed by edge below, as read from the
-final DEF of the trial layout.
+final DEF of S08.
 
 .. list-table::
    :header-rows: 1
@@ -807,7 +808,7 @@ listed below from west to east.
 ----------------
 
 The supply pins are the M9 straps of the mesh, as in section 4.1. They are
-listed below (trial layout).
+listed below (S08).
 
 .. list-table::
    :header-rows: 1
@@ -858,15 +859,13 @@ and 6 um either side of the pad centre in y, which gives 312 points for
 ``flow/power_sources.py`` from the final DEF of the port hold database into
 ``signoff/power_sources_s64.toml``, which is committed because sign-off
 reads it. The script places the pads from the die and the heap macros
-and stops if a pad has no strap of its rail beneath it. On the trial
-layout it wrote the committed file unchanged.
+and stops if a pad has no strap of its rail beneath it. On the layout
+of S08 it wrote the committed file unchanged.
 
-The static drop was computed only by the sign-off of run record "S07
-First sign-off of the 64-slot derivative, and freeze", on an earlier
-layout of the derivative: 1.96% on ``VDD`` and 1.50% on ``VSS``, both
-estimates. That leaves the parent 0.04% (0.3 mV) on
-``VDD``, so the bumps must land on the places above. The drop of the trial
-layout was not computed.
+The static drop of S08 is 1.94% on ``VDD`` (13.5 mV, at the macro clock
+buffer of the class 1 level 7 heap macro) and 1.33% on ``VSS``, both
+estimates. That leaves the parent 0.06% (about 0.4 mV) on ``VDD``, so the
+bumps must land on the places above.
 
 11.4 Clocks
 -----------
@@ -874,7 +873,7 @@ layout was not computed.
 The clocks and modes are those of section 5: ``clk`` at 1.1 GHz (909 ps)
 and ``ring_clk`` at 200 MHz (5 ns), asynchronous to each other, and scan
 shift with both clocks at 100 MHz from the tester. The clock pins are
-listed below with their capacitance in the Liberty views (trial layout).
+listed below with their capacitance in the Liberty views (S08).
 
 .. list-table::
    :header-rows: 1
@@ -899,8 +898,9 @@ listed below with their capacitance in the Liberty views (trial layout).
 The table below gives the insertion latency that the Liberty views carry
 (rising edge, 10 ps input transition) and the mean register arrival that
 ``make s64-views`` reads from the layout with no driving cell on the clock,
-as the views are written (trial layout). Sign-off's mean arrival, which
-counts through the assumed driver, was not measured on the trial layout.
+as the views are written. Sign-off's mean register arrival of ``clk``,
+which counts through the assumed driver, was 250.1 ps at SS and 152.6 ps
+at FF in S08.
 
 .. list-table::
    :header-rows: 1
@@ -940,7 +940,7 @@ slow and fast models in the wrapper of section 10 and sets each port's
 slack against the same port's slack on the final layout, timed as
 sign-off times it (the port tables that the port check reads, function
 mode). The results are listed below by interface, setup at SS and hold at FF, in
-ps (trial layout). The difference is model minus layout, positive where
+ps (S08). The difference is model minus layout, positive where
 the model is more optimistic.
 
 .. list-table::
@@ -1010,7 +1010,7 @@ the 32 ps that the rule keeps. On the layout its path runs from a
 repair buffer (``BUFx2``) over 17.7 fF of wire to a hold buffer that the
 flow's own hold repair placed near the port flop, with a 149 ps edge at
 that buffer. The cause of the model's reading was not traced further. The next ingress input differs by
-24.0 ps. Until the sign-off of record is compared, a parent that does not
+24.0 ps. Until the cause is known, a parent that does not
 derate its clock tree should keep 38 ps of setup on the ingress inputs
 against the derivative's models, and 32 ps on the other inputs. The hold
 rule of 20 ps holds, since no input differs by more than 17.7 ps, and
@@ -1029,7 +1029,7 @@ database into ``build/dispatcher_s64/port_hold/views/``, each timing model
 and each constraint file in a session of its own, and the reports of
 section 11.5 into ``build/dispatcher_s64/port_hold/reports/``. It needs
 the database that ``make s64-layout`` builds and adds no layout step of
-its own. The files are listed below with their sizes on the trial layout.
+its own. The files are listed below with their sizes on S08.
 
 .. list-table::
    :header-rows: 1

@@ -199,3 +199,12 @@ standard-cell area without taps and fill, in um2.
      - 89
      - 0
      - 20,061
+   * - `s08 <s08_s64_signoff.rst>`_
+     - 3b4900d, empty checkout, derivative's whole sign-off at four threads
+     - sign-off, PASS
+     - +11.7
+     - 0
+     - +10.8
+     - 89 (R13)
+     - 0
+     - 20,074

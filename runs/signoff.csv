@@ -31,16 +31,16 @@ dispatcher_eco1,timed_endpoints,109469
 dispatcher_eco1,wire_length_um,1.08461e+06
 dispatcher_s64,bench_ingress_cycles_per_descriptor,2
 dispatcher_s64,bench_issue_cycles_per_descriptor,2
-dispatcher_s64,cell_area_um2,20008.5
+dispatcher_s64,cell_area_um2,20074.2
 dispatcher_s64,core_area_um2,73591.4
 dispatcher_s64,die_area_um2,75979
 dispatcher_s64,excepted_endpoints,1426
 dispatcher_s64,exceptions,7
-dispatcher_s64,hold_slack_ns,0.012197
+dispatcher_s64,hold_slack_ns,0.010757
 dispatcher_s64,max_delays_ns,0.909
 dispatcher_s64,period_ns,0.909
-dispatcher_s64,power_mw,272.121
-dispatcher_s64,setup_slack_ns,0.006112
+dispatcher_s64,power_mw,272.395
+dispatcher_s64,setup_slack_ns,0.011697
 dispatcher_s64,synth_cells,110299
 dispatcher_s64,timed_endpoints,133959
-dispatcher_s64,wire_length_um,1.34687e+06
+dispatcher_s64,wire_length_um,1.33849e+06

@@ -102,10 +102,12 @@ macros, ports, clocks, modes, budgets and edges and an outline of its own.
 Its RTL file list `rtl/s64/files.f` sets the slot count ahead of the shared
 RTL, its layout runs the stages of 1.0 with `flow/settings_s64.tcl` and then
 the input hold rounds of 1.1, and its bench is that of 1.1 with the cases
-that only 64 slots reach (tb/README.rst, section 6). Its status is a first
-full pass, not a release: S07, the whole sign-off of the layout of R12 on
-commit 7e2aca7 built in the working tree, gave **SIGNOFF PASS**, and the RTL
-and outline are frozen there (runs/s07_s64_first_signoff.rst).
+that only 64 slots reach (tb/README.rst, section 6). Its sign-off of record
+is S08: `make signoff-s64` from an empty checkout of commit 3b4900d, alone
+at four threads, gave **SIGNOFF PASS** with nothing pending
+(runs/s08_s64_signoff.rst). Release 2.0 has not been run yet, so the
+derivative is signed off but not released. Its closure is recorded in
+runs/r13_s64_closure.rst.
 
 <img src="doc/floorplan_s64.svg" alt="Placement of the derivative by unit with macro outlines" width="400">
 
@@ -113,30 +115,32 @@ The open-batch table fills the west zone, between the ingress edge and the
 store rows, and the ring unit's `ring_clk` side keeps to a box beside its
 south pins. The routed layout is in [doc/layout_s64.png](doc/layout_s64.png).
 
-| Target | Specification | Derivative (S07) |
+| Target | Specification | Derivative (S08) |
 |---|---|---|
-| Clock `clk`, hold | 909 ps at SS with 5% OCV; SS and FF | setup +6.1 ps, hold +12.2 ps |
+| Clock `clk`, hold | 909 ps at SS with 5% OCV; SS and FF | setup +11.7 ps, hold +10.8 ps |
+| Scan shift mode | 100 MHz, 17 chains | setup +428.4 ps; every chain shifts (own script) |
 | Input hold at FF | 15 ps on every input port, both modes (own script) | 21.0 ps |
+| Port setup after the hold rounds | within 18.2 ps of the start (own script) | 7.7 ps lost at most (`ring_rst_n`, shift) |
 | Throughput | at most 2.0 cycles per descriptor in and out | 2.0 and 2.0 |
-| Size | about 110,000 cells at 64 slots, at most 220,000 | 110,299 synthesized |
-| Outline | 4:3, 62% starting utilization | die 318.33 x 238.68 um (75,979.00 um2), 62.03% |
-| Static IR drop | at most 2% per rail | 1.96% VDD, 1.50% VSS (estimate) |
-| Fanout, output edges | 63 loads, 150 ps | 63 at most, met |
+| Size | about 110,000 cells at 64 slots, at most 220,000 | 110,299 synthesized (110,080 without buffers and ties) |
+| Outline | 4:3, 62% starting utilization | die 318.33 x 238.68 um (75,979 um2), 62.0% |
+| Static IR drop | at most 2% per rail | 1.94% VDD, 1.33% VSS (estimate) |
+| Fanout, output edges | 63 loads, 150 ps | 63 at most, met (sign-off electrical) |
 | DRC, LVS, routing | clean | none beyond a stock block's (154 of 768 windows), clean, clean |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20; 28 of 30, 20 of 20 with the bench changed after S07 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 99.3%, 99.2% |
-| SLVT share | at most 28% of instances | 9.7% (own script) |
-| Power | recomputed from the workload | 272.1 mW at TT (estimate) |
+| SLVT share | at most 28% of instances | 8.3% (own script) |
+| Power | recomputed from the workload | 272.4 mW at TT (estimate) |
 
-The sign-off ran alone at four threads in 2 hours 7 minutes, with at most
-23.9 GB of the machine's memory in use. Open: the port check's setup bound
-of 1.1 on `ring_rst_n` in shift mode (25.0 ps lost of 4,711.8, listed in
-`signoff/pending`), the whole sign-off not rerun with the bench changed
-after S07 for mutant survivors 32 (argued equivalent) and 105 (now caught),
-no cover point of four queued appends, placed timing before the clock trees of
--121.7 ps on one heap path (R12), 80 tracks of global-route overflow after
-repair named by cause in R12 (57 of them the store's row read), and the
-empty-checkout `make signoff-s64` not yet run.
+The whole target took 1 hour 57 minutes, 83 minutes of it the sign-off,
+with at most 24.2 GB of the machine's memory in use. Open: the
+global route leaves 89 single-track overflows after repair (55 of the
+store's row read, 24 at the ring box's west edge, 10 over the east
+macros), which the detailed router closes. The store with the row read
+merged bank by bank and ring pins from the box's west edge each removed
+their share but lost timing, and were not adopted (R13). Survivors 1 and
+32 are argued equivalent. The cover point of four queued appends runs
+only in the RTL builds of `tb/s64/run.sh`.
 
 ## Building and testing
 
@@ -195,8 +199,9 @@ record. Open, and listed in the run records:
 
 - The global route of 1.0 leaves 57 single-track overflows over the store
   rows after repair; the detailed route has no marker
-  (runs/r09_overflow_attempts.rst). The row read path merged along the
-  data flow is the next attempt, and would need a new layout, not an ECO.
+  (runs/r09_overflow_attempts.rst). The row read merged bank by bank was
+  built for the derivative and lost timing at global route (R13), so 1.0
+  keeps its store.
 - The ECO times its ports in OpenROAD because the router's timer reads
   input hold about 1 ps higher than sign-off on the same parasitics. In
   shift mode the ECO's timer picks another reference register than
@@ -209,3 +214,13 @@ record. Open, and listed in the run records:
 - The timing models were timed in a parent wrapper against the layout's
   port timing (doc/integration.rst, section 10); no parent has placed,
   routed or clocked the block.
+- The logic-only netlist view of 1.0 and 1.1 (`dispatcher.v`) still holds
+  the tap and fill cells, because the view script picked them by Liberty
+  cell and they have none. The derivative's view leaves them out by
+  master; the 1.x views are kept as issued.
+
+The derivative `dispatcher_s64` is signed off by S08 (commit 3b4900d,
+empty checkout, SIGNOFF PASS, nothing pending) and not yet released as
+2.0. Releases 1.0 and 1.1 rebuilt from an empty clone of commit 184bd77
+matched S06 byte for byte (R13, section 7). The figures of this README
+for the derivative come from S08 at commit 3b4900d.

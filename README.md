@@ -1,6 +1,6 @@
 # vitosha-bcd: batch coalescing dispatcher
 
-Version 1.1 (release run of commit fefe25e, runs/release_1_1.rst). Version 1.0: release run of commit b969495 (runs/release_1_0.rst).
+Version 2.0, the 64-slot derivative `dispatcher_s64` (release run of commit 4914d65, runs/release_2_0.rst). Version 1.1 (release run of commit fefe25e, runs/release_1_1.rst). Version 1.0: release run of commit b969495 (runs/release_1_0.rst).
 
 The dispatcher is the block of the storage compression and dedup accelerator
 that feeds its eight engines. It takes 64-byte descriptors from the
@@ -105,9 +105,9 @@ the input hold rounds of 1.1, and its bench is that of 1.1 with the cases
 that only 64 slots reach (tb/README.rst, section 6). Its sign-off of record
 is S08: `make signoff-s64` from an empty checkout of commit 3b4900d, alone
 at four threads, gave **SIGNOFF PASS** with nothing pending
-(runs/s08_s64_signoff.rst). Release 2.0 has not been run yet, so the
-derivative is signed off but not released. Its closure is recorded in
-runs/r13_s64_closure.rst.
+(runs/s08_s64_signoff.rst), and the release run of 2.0 on the same build
+passed with the tree at commit 4914d65 (runs/release_2_0.rst). Its
+closure is recorded in runs/r13_s64_closure.rst.
 
 <img src="doc/floorplan_s64.svg" alt="Placement of the derivative by unit with macro outlines" width="400">
 
@@ -220,7 +220,7 @@ record. Open, and listed in the run records:
   master; the 1.x views are kept as issued.
 
 The derivative `dispatcher_s64` is signed off by S08 (commit 3b4900d,
-empty checkout, SIGNOFF PASS, nothing pending) and not yet released as
-2.0. Releases 1.0 and 1.1 rebuilt from an empty clone of commit 184bd77
+empty checkout, SIGNOFF PASS, nothing pending) and released as 2.0
+(release run on commit 4914d65). Releases 1.0 and 1.1 rebuilt from an empty clone of commit 184bd77
 matched S06 byte for byte (R13, section 7). The figures of this README
 for the derivative come from S08 at commit 3b4900d.

@@ -7,7 +7,7 @@ SYNTH_EFFORT  ?= medium
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTHESIZE     = env SYNTH_TOP=$(DESIGN) SYNTH_FILES=$(RTL_FILES) SYNTH_LIBS=$(CELLS)/SS.libs \
                  SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE=$(CELLS)/dont_use.txt \
-                 SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+                 SYNTH_SDC=$(SDC_DIR)/func.sdc SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
                  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" \
                  gatesyn $(SYNTH_SCRIPT)
 

@@ -40,6 +40,8 @@ POWER_SOURCES  := signoff/power_sources.toml
 PENDING        := signoff/pending
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_FLAGS  ?=
+# Constraint files of the modes; a speed grade keeps its own
+SDC_DIR        ?= constraints
 # The outline that the floorplan check holds a derivative level to
 FROZEN_DIE     ?=
 FLOORPLAN_DIE   = $(if $(FROZEN_DIE),--die $(FROZEN_DIE))
@@ -51,8 +53,9 @@ include tools/tools.mk
 LEVEL_SETTINGS ?=
 LEVEL_SDC       = $(if $(LEVEL_SETTINGS),$(shell sed -n 's/^set level_sdc *{\(.*\)}/\1/p' $(LEVEL_SETTINGS)))
 FLOW_ENV        = FLOW_RUN=$(FLOW_DIR) LIB_LIST=$(CELLS)/SS.libs DONT_USE=$(CELLS)/dont_use.txt \
-                  NETLIST=$(NETLIST) REPORTS=$(RUN)/reports $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS))
-FLOW_COMMON    := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) constraints/func.sdc constraints/common.sdc \
+                  NETLIST=$(NETLIST) REPORTS=$(RUN)/reports $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS)) \
+                  SDC_DIR=$(SDC_DIR)
+FLOW_COMMON    := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_DIR)/func.sdc $(SDC_DIR)/common.sdc \
                   $(CELLS)/approved.txt $(CELLS)/dont_use.txt
 STAMP           = python3 flow/stamp.py
 FLOORPLAN_LEFS := $(foreach lef,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef),--lef $(lef))
@@ -81,7 +84,7 @@ $(CELLS)/approved.txt: $(CELLS)/cells.stamp
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.stamp: $(CELLS)/approved.txt FORCE
-	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc constraints/common.sdc \
+	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(SDC_DIR)/func.sdc $(SDC_DIR)/common.sdc \
 	  $(CELLS)/approved.txt $(CELLS)/dont_use.txt @$(RTL_FILES) $(SYNTH_EFFORT)
 
 $(NETLIST): $(SYNTH_DIR)/synth.stamp
@@ -170,7 +173,7 @@ $(VIEWS_DIR)/$(DESIGN)_physical.v: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 $(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 	$(VIEW_ENV) VIEW=fast $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_fast.log 2>&1
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc $(LEVEL_SDC)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(SDC_DIR)/%.sdc $(SDC_DIR)/common.sdc $(LEVEL_SDC)
 	$(VIEW_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_$*.log 2>&1
 
 # Port timing of the timing models in a wrapper that stands for the parent,
@@ -298,5 +301,11 @@ include eco/eco.mk
 # ----------------------------------------------------------------------------
 
 include flow/s64.mk
+
+# ----------------------------------------------------------------------------
+# Speed grade at 1.2 GHz
+# ----------------------------------------------------------------------------
+
+include flow/g12.mk
 
 FORCE:

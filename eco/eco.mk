@@ -23,7 +23,7 @@ ECO_HOLD       := $(shell sed -n 's/^set hold_target *//p' eco/settings.tcl)
 # Ports are timed by sign-off's own timer: on the same SPEF, the router's
 # timer read 1 ps more hold on the 1.0 layout's worst input than sign-off.
 TIMER          := openroad -exit -no_splash
-PORT_TIMING     = env FLOW_HOME=$(FLOW_HOME) LIB_LIST=$(CELLS)/SS.libs PORT_THREADS=4 \
+PORT_TIMING     = env FLOW_HOME=$(FLOW_HOME) LIB_LIST=$(CELLS)/SS.libs PORT_THREADS=4 SDC_DIR=$(SDC_DIR) \
                   $(TIMER) -threads 4 eco/port_timing.tcl
 EXTRACT         = env FLOW_HOME=$(FLOW_HOME) LIB_LIST=$(CELLS)/SS.libs $(TIMER) -threads $(THREADS) eco/extract.tcl
 
@@ -68,7 +68,7 @@ $(ECO_FLOW)/start.spef: $(ECO_START) eco/extract.tcl
 	@mkdir -p $(ECO_FLOW)
 	$(call extract,$<,$@,$(ECO_LOGS)/start_extract.log)
 
-$(ECO_FLOW)/plan1_%.txt: $(ECO_FLOW)/start.spef eco/port_timing.tcl eco/settings.tcl constraints/%.sdc
+$(ECO_FLOW)/plan1_%.txt: $(ECO_FLOW)/start.spef eco/port_timing.tcl eco/settings.tcl $(SDC_DIR)/%.sdc
 	$(call port_timing,$(ECO_START),$<,$*,FF,$(ECO_FLOW)/start_ports_$*_FF.txt,$@,$(ECO_LOGS)/plan1_$*.log)
 
 $(ECO_FLOW)/round1.stamp: $(ECO_START) $(ECO_FLOW)/plan1_func.txt $(ECO_FLOW)/plan1_shift.txt FORCE
@@ -132,7 +132,7 @@ $(ECO_VIEWS)/$(DESIGN)_physical.v: $(ECO_VIEWS)/$(DESIGN)_slow.lib
 $(ECO_VIEWS)/$(DESIGN)_fast.lib: $(ECO_VIEWS)/$(DESIGN)_slow.lib
 	$(ECO_VIEW_ENV) VIEW=fast $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/13_views_fast.log 2>&1
 
-$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_slow.lib constraints/%.sdc constraints/common.sdc $(LEVEL_SDC)
+$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_slow.lib $(SDC_DIR)/%.sdc $(SDC_DIR)/common.sdc $(LEVEL_SDC)
 	$(ECO_VIEW_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/13_views_$*.log 2>&1
 
 .PRECIOUS: $(ECO_REPORTS)/views_arrival_%.txt
@@ -180,10 +180,12 @@ $(ECO_REPORTS)/start_ports_%.txt: $(ECO_FLOW)/start.spef eco/port_timing.tcl
 
 # Targets of the ECO: 15 ps of hold at FF on every input port in both
 # modes, and no interface's setup more than the record tolerance (2% of
-# the 909 ps period) under its start
+# the 909 ps period, 16.7 ps at the 1.2 GHz grade) under its start
+PORT_TOLERANCE ?= 18.2
+
 eco1-checks: $(ECO_FINAL_DEF) $(ECO_PORT_TABLES) $(START_PORT_TABLES)
 	python3 eco/check_ports.py --before $(START_PORT_TABLES) --after $(ECO_PORT_TABLES) \
-	  --untimed eco/untimed_ports.txt --hold 15 --tolerance 18.2 --report $(ECO_REPORTS)/port_targets.txt
+	  --untimed eco/untimed_ports.txt --hold 15 --tolerance $(PORT_TOLERANCE) --report $(ECO_REPORTS)/port_targets.txt
 	python3 scripts/check_cells.py --approved $(CELLS)/approved.txt \
 	  $(foreach macro,$(MACROS),--macro $(macro)) $(ECO_FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --start $(FLOW_DIR)/3_scan_swap.def \

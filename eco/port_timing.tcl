@@ -40,8 +40,9 @@ foreach macro $macros {
 read_def $def
 read_spef $::env(PORT_SPEF)
 
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 foreach extra [split [string trim [expr {[info exists ::env(PORT_SDC)] ? $::env(PORT_SDC) : ""}]]] {
   read_sdc $extra
 }

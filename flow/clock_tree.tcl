@@ -186,7 +186,7 @@ puts "clock_tree: scan_en tree of [llength $buffers] buffers taken down; $ring_c
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement
 report_stage 7_tree $timing_corners
 

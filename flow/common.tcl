@@ -12,6 +12,8 @@ if {[info exists ::env(LEVEL_SETTINGS)]} {
 set platform   $::env(FLOW_HOME)/platforms/asap7
 set run_dir    $::env(FLOW_RUN)
 set macros     {fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+# Constraint files of the modes; a speed grade keeps its own
+set sdc_dir    [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 
 set_thread_count $threads
 
@@ -65,11 +67,11 @@ proc read_libraries {{corners {}}} {
 # Design of an earlier stage, with its constraints and wire values. Behind
 # the clock tree the constraints count port budgets from its mean arrival.
 proc read_checkpoint {def {corners {}} {tree_built 0}} {
-  global platform level_sdc
+  global platform level_sdc sdc_dir
   set ::clock_tree_built $tree_built
   read_libraries $corners
   read_def $def
-  read_sdc constraints/func.sdc
+  read_sdc $sdc_dir/func.sdc
   foreach sdc $level_sdc {
     read_sdc $sdc
   }

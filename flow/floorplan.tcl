@@ -7,7 +7,7 @@ source flow/common.tcl
 read_libraries
 read_verilog $::env(NETLIST)
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -29,6 +29,9 @@ def main():
                         help="bench file replaced by a file of the level")
     parser.add_argument("--bench-define", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--bench-inc", action="append", default=[], help="include folder of the bench")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period of a clock port at the level")
+    parser.add_argument("--sdc", action="append", default=[], help="constraint file of the flow at the level")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -47,6 +50,16 @@ def main():
     design["bench"]["inc"] = design["bench"].get("inc", []) + arguments.bench_inc
     if arguments.bench_define:
         design["bench"]["defines"] = dict(pair.split("=", 1) for pair in arguments.bench_define)
+
+    for pair in arguments.clock:
+        port, period = pair.split("=", 1)
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if not clocks:
+            sys.exit(f"level_design: {port} is not a clock of {arguments.design}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
+    if arguments.sdc:
+        design["flow"]["sdc"] = arguments.sdc
 
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")

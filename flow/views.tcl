@@ -29,7 +29,7 @@ if {$view in {func shift}} {
   source $platform/setRC.tcl
   read_spef $views_dir/$top.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$view.sdc
+  read_sdc $sdc_dir/$view.sdc
   foreach sdc $level_sdc {
     read_sdc $sdc
   }

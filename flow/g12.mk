@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# g12.mk : the 1.2 GHz speed grade dispatcher_s64_g12
+# ----------------------------------------------------------------------------
+
+# The grade runs the stages and port hold rounds of the 64-slot derivative
+# with its own constraint files, file list, settings and build folder:
+# make g12-TARGET makes TARGET of the main Makefile for the grade.
+G12_NAME       := $(DESIGN)_s64_g12
+G12_RUN        := $(BUILD)/$(G12_NAME)
+G12_HOLD       := $(G12_RUN)/port_hold
+G12_FINAL_DEF  := $(G12_HOLD)/final/$(DESIGN).def
+G12_CONFIG     := signoff/$(G12_NAME).toml
+G12_SOURCES    := signoff/power_sources_g12.toml
+G12_SETTINGS   := flow/settings_g12.tcl
+G12_VARS       := RUN=$(G12_RUN) RTL_FILES=rtl/g12/files.f LEVEL_SETTINGS=$(G12_SETTINGS) SDC_DIR=constraints/g12 \
+                  SIGNOFF_CONFIG=$(G12_CONFIG) FROZEN_DIE="318.33 238.68" EQUIV_DIR=$(BUILD)/verify_g12 \
+                  ECO_RUN=$(G12_HOLD) ECO_VERIFY=$(BUILD)/verify_g12 PORT_TOLERANCE=16.7 \
+                  ECO_PICTURE=$(BUILD)/$(G12_NAME)_layout.png ECO_PLAN_PIC=$(BUILD)/$(G12_NAME)_floorplan.svg \
+                  PHYSICAL_BY_MASTER=1
+
+# The sign-off of 110,000 cells runs alone, at four threads at most.
+G12_SIGNOFF_THREADS := 4
+G12_SIGNOFF_FLAGS   ?=
+
+.PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-overflow g12-test signoff-g12 g12-signoff-run
+
+g12-%:
+	$(MAKE) $(G12_VARS) $*
+
+# ----------------------------------------------------------------------------
+# Design description and bench
+# ----------------------------------------------------------------------------
+
+# The function is that of release 2.0, so the bench is the derivative's:
+# the bench of 1.1 with the cases that only 64 slots reach, patched into a
+# copy. The clock is the grade's.
+G12_SRC        := $(G12_RUN)/src
+G12_BENCH      := $(G12_SRC)/tb/dispatcher_env.sv
+G12_DESIGN     := $(G12_SRC)/design.json
+
+$(G12_BENCH): tb/dispatcher_env.sv eco/bench_append_depth.patch tb/s64/bench_slots.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - tb/dispatcher_env.sv eco/bench_append_depth.patch > $@.eco
+	patch --quiet -o - $@.eco tb/s64/bench_slots.patch > $@
+
+$(G12_DESIGN): design.json rtl/g12/files.f flow/level_design.py $(G12_BENCH) tb/s64/slot_runs.sv
+	python3 flow/level_design.py --design design.json --files rtl/g12/files.f \
+	  --bench tb/dispatcher_env.sv=$(G12_BENCH) --bench-define BENCH_OPEN_SLOTS=64 --bench-inc tb/s64 \
+	  --clock clk=0.833 --sdc constraints/g12/func.sdc --out $@
+
+g12-bench: $(G12_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Routed layout, input hold repaired against sign-off's timing of the ports,
+# fill, GDS and pictures
+g12-layout:
+	$(MAKE) -j 2 $(G12_VARS) eco1-final $(BUILD)/$(G12_NAME)_layout.png $(BUILD)/$(G12_NAME)_floorplan.svg
+	$(MAKE) $(G12_SOURCES)
+
+$(G12_SOURCES): $(G12_FINAL_DEF) flow/power_sources.py
+	python3 flow/power_sources.py --def $(G12_FINAL_DEF) --lef $(PLATFORM)/lef/fakeregfile_64x64.lef --out $@
+
+# Worst paths of the open-batch table by loop step, placed and routed
+G12_TABLE_ENV   = FLOW_RUN=$(G12_RUN)/flow LIB_LIST=$(CELLS)/SS.libs DONT_USE=$(CELLS)/dont_use.txt \
+                  REPORTS=$(G12_RUN)/reports LEVEL_SETTINGS=$(G12_SETTINGS) SDC_DIR=constraints/g12
+
+g12-table-paths:
+	$(G12_TABLE_ENV) TABLE_DEF=$(G12_RUN)/flow/6_placed.def TABLE_TREE=0 TABLE_REPORT=$(G12_RUN)/reports/table_placed.txt \
+	  $(LAYOUT) flow/table_paths.tcl > $(G12_RUN)/logs/table_placed.log 2>&1
+	$(G12_TABLE_ENV) TABLE_DEF=$(G12_RUN)/flow/10_eco.def TABLE_TREE=1 TABLE_REPORT=$(G12_RUN)/reports/table_routed.txt \
+	  $(LAYOUT) flow/table_paths.tcl > $(G12_RUN)/logs/table_routed.log 2>&1
+	cat $(G12_RUN)/reports/table_placed.txt $(G12_RUN)/reports/table_routed.txt
+
+# Overflow after repair of the global route, by place and unit
+g12-overflow: $(G12_RUN)/flow/8_global_route.def
+	python3 flow/overflow_causes.py --report $(G12_RUN)/reports/8_congestion.rpt \
+	  --def $(G12_RUN)/flow/8_global_route.def $(S64_MACRO_LEFS) --out $(G12_RUN)/reports/8_overflow_causes.txt
+
+# ----------------------------------------------------------------------------
+# Own checks and sign-off
+# ----------------------------------------------------------------------------
+
+# Floorplan, cells, router figures, port targets, scan shift, reset and
+# equivalence of the synthesized and final netlists with the RTL
+g12-checks:
+	$(MAKE) -j 3 $(G12_VARS) check-floorplan check-route eco1-checks equiv
+
+# CI: the bench at 64 slots, placement with its floorplan and early checks
+g12-test: $(G12_DESIGN)
+	signoff run $(G12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_g12
+	$(MAKE) $(G12_VARS) place
+	$(MAKE) $(G12_VARS) check-floorplan
+	$(MAKE) $(G12_VARS) early
+
+# From an empty build folder of the grade to its whole sign-off, which runs
+# alone. A sampler beside it records the machine's memory in use (GB) every
+# five seconds.
+G12_MEMORY     := $(G12_RUN)/logs/signoff_memory.txt
+
+signoff-g12:
+	rm -rf $(G12_RUN) $(BUILD)/verify_g12
+	$(MAKE) g12-bench g12-layout
+	$(MAKE) g12-checks
+	$(MAKE) g12-signoff-run
+
+# The sign-off alone, on what is built
+g12-signoff-run:
+	@mkdir -p $(G12_RUN)/logs
+	@(while sleep 5; do awk -v now=$$(date +%s) '/^MemTotal/ {total = $$2} /^MemAvailable/ {free = $$2} \
+	  END {printf "%d %.2f\n", now, (total - free) / 1048576}' /proc/meminfo; done) > $(G12_MEMORY) & \
+	sampler=$$!; start=$$(date +%s); \
+	signoff run $(G12_CONFIG) -j $(G12_SIGNOFF_THREADS) $(G12_SIGNOFF_FLAGS); status=$$?; \
+	kill $$sampler; \
+	echo "signoff-g12: $$(( $$(date +%s) - start )) s, peak memory in use $$(sort -k2 -g $(G12_MEMORY) | tail -1 | cut -d' ' -f2) GB"; \
+	exit $$status

@@ -8,7 +8,7 @@ read_checkpoint $::env(TABLE_DEF) [expr {$::env(TABLE_TREE) ? $timing_corners : 
 # The routed layout is extracted from its wires.
 if {$::env(TABLE_TREE)} {
   source $platform/setRC.tcl
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

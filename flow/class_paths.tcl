@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# class_paths.tcl : worst setup path of each path class
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_checkpoint $::env(CLASS_DEF) [expr {$::env(CLASS_TREE) ? $timing_corners : {}}] $::env(CLASS_TREE)
+# The routed layout is extracted from its wires.
+if {$::env(CLASS_TREE)} {
+  source $platform/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+proc cells_of {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set found [concat $found [get_cells -quiet $pattern]]
+  }
+  if {![llength $found]} {
+    error "class_paths: no cells for $patterns"
+  }
+  return $found
+}
+
+proc ports_of {patterns} {
+  set found [get_ports -quiet $patterns]
+  if {![llength $found]} {
+    error "class_paths: no ports for $patterns"
+  }
+  return $found
+}
+
+# Cell groups
+set table        u_open_batch_table
+set slots        [cells_of $table.g_slot*]
+set arrival      [cells_of "$table.in_key* $table.in_valid* $table.in_desc* $table.in_deadline*"]
+set config       [cells_of "$table.close_limit* $table.max_batch_q*"]
+set counts       [cells_of "$table.free_count* $table.arr_ready* $table.evict_above*"]
+set append       [cells_of "$table.app_*"]
+set heap_macros  [cells_of u_batch_order.g_class*.u_heap.g_level*.g_sram.u_level.*u_macro*]
+set heap_flops   [cells_of u_batch_order.g_class*.u_heap.g_level*.g_flop.u_level.*]
+set heap_stages  [cells_of u_batch_order.g_class*.u_heap.g_stage*]
+set heads        [cells_of u_batch_order.g_class*.u_buffer.*]
+set store        [cells_of u_descriptor_store.*]
+set issue        [cells_of u_issue_unit.*]
+set time_base    [cells_of u_time_base.*]
+set ring_flops   [all_registers -clock ring_clk -cells]
+
+# Classes: name, from, to
+set classes [list \
+  table_arrival_to_append  $arrival     $append \
+  table_arrival_to_counts  $arrival     $counts \
+  slot_due_compare         $slots       $slots \
+  close_limit_broadcast    $config      $slots \
+  heap_compare_sram        $heap_macros $heap_stages \
+  heap_compare_flop        $heap_flops  $heap_stages \
+  store_to_issue           $store       $issue \
+  heads_to_issue           $heads       $issue \
+  heads_to_time_base       $heads       $time_base \
+  scan_en_to_ring          [ports_of scan_en] $ring_flops \
+  ingress_inputs           [ports_of {sq_valid sq_data* sq_last}] {} \
+  ingress_outputs          {} [ports_of sq_ready] \
+  credit_inputs            [ports_of crd_return*] {} \
+  issue_outputs            {} [ports_of {iss_*}] \
+  scan_reset_inputs        [ports_of {rst_n scan_in*}] {}]
+
+set handle [open $::env(CLASS_REPORT) w]
+foreach {class from to} $classes {
+  set arguments {}
+  if {[llength $from]} {
+    lappend arguments -from $from
+  }
+  if {[llength $to]} {
+    lappend arguments -to $to
+  }
+  set path [find_timing_paths {*}$arguments -path_delay max -group_path_count 1]
+  if {![llength $path]} {
+    error "class_paths: no path for $class"
+  }
+  set path [lindex $path 0]
+  puts $handle [format "%-24s slack %7.1f ps  %s -> %s" $class [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts "class_paths: $class"
+  report_checks {*}$arguments -path_delay max -format full -digits 1 -fields {fanout}
+}
+
+# The worst path over every group
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+puts $handle [format "%-24s slack %7.1f ps  %s -> %s" worst_overall [get_property $path slack] \
+  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+close $handle

@@ -332,7 +332,82 @@ findings are listed below. Run records are named by their first word.
        slack, so it was not adopted.
      - R12, R13 (store judged, overflow by cause), S08
 
-4 Not adopted
+4 Review of the 1.2 GHz grade
+=============================
+
+The plan of the speed grade at 1.2 GHz (specification, section 19) was
+reviewed in the same way, against each interface's share of 833 ps, what
+each leaves inside the block, the cycle latencies and the drop at the
+scaled macro power. Its findings are listed below. Run records are named
+by their first word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The plan took the figures of a slot's own due compare in R13
+       (-23.6 ps placed, +102.5 ps routed) for the table loop. At 833 ps
+       that compare would read about 100 ps short at placement and call
+       for groups of 16 slots, which do not shorten a slot's own compare.
+     - serious
+     - The loop steps and the close limit broadcast decide the groups. A
+       slot's own due compare gets its own remedy inside the cycle, for
+       example a threshold computed and registered once a cycle.
+     - R14 (table loop steps at placement and after the router's ECO
+       stage at 833 ps, placed timing within 42 ps)
+   * - DR-18
+     - No cycle is free. One more register before the table update moves
+       a join to cycle 6, one more store read stage moves the first issue
+       beat to cycle 7, and a heap level of two cycles breaks the second
+       pop or the rate. The heap compare has 511 ps after the macro read,
+       setup and uncertainty, about 47 ps less than it takes as built.
+     - serious
+     - Every fix inside the cycle. The heap compare gets SLVT logic, a
+       restructured compare and placement against its macro's pins,
+       budgeted by stage.
+     - The locked testbench with the RTL's latency assertions, the heap
+       compare path in R14 and S09
+   * - DR-19
+     - The 1.94% on ``VDD`` of S08 grows to about 2.12% at 1.2 GHz.
+       Moving pads breaks the drop-in, and a block limit of 2% would take
+       the parent's 0.06%.
+     - serious
+     - The bump plan and feed points of 2.0 are kept, the grid inside the
+       block is planned again where the drop lies, and the block limit is
+       1.9% per rail.
+     - Sign-off drop items at 1.9%, the worst point in S09
+   * - DR-20
+     - If the parent's wires to the fetch unit and the engines do not
+       shorten with the clock, budgets of 542 ps and 376 ps leave them
+       less time than at 1.1 GHz, and an interface with more than about
+       120 ps of wire fails while the block signs off.
+     - moderate
+     - The budgets stay shares of the period, for the reason given in
+       section 5. The integration notes give each external budget in ps
+       at both grades, so that the parent checks its wires and the far
+       units against them.
+     - Integration notes, section on the grade (each external budget in
+       ps at both grades)
+   * - DR-21
+     - The functional constraint starts ``scan_en`` half a period after
+       the mean ``clk`` arrival and gives its capture at the ring flops no
+       latency. At 833 ps it keeps about 166 ps against 204 ps at
+       1.1 GHz and misses by about 26 ps, with the ring box and the pins
+       already fixed.
+     - moderate
+     - A branch of ``scan_en`` to the ring box taken at its pin, ahead of
+       the ``clk`` enable tree and any hold buffers, or a shorter ``clk``
+       insertion delay. A pipelined ring scan enable would change the
+       tester's protocol and is not taken.
+     - ``scan_en`` to the ring flops in R14 and S09
+
+5 Not adopted
 =============
 
 The first review held that the sign-off cell limit of 164,000 is twice the
@@ -345,3 +420,7 @@ own figure reports the count against 82,000.
 The review of the derivative held that its cell ceiling of 220,000 lets
 330,000 cells pass and proposed 110,000. The ceiling is kept at twice the
 planned size, for the reason given above.
+
+Row DR-20 was not adopted as a change of budgets, because the statement
+of work gives the ingress budget as 65% of the period and the fetch unit
+and the engines are closed at the same grade.

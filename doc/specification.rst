@@ -1649,3 +1649,195 @@ slot is held, and a join into each slot index from 0 to 63. Each has a
 cover point that fails its run when it is not reached. The testbench's
 description gives the cases, how slot indices are inferred at the ports,
 and what was left uncovered.
+
+19 Speed grade at 1.2 GHz
+=========================
+
+Parts paired with DDR5-4800 local memory run ``clk`` at 1.2 GHz (833 ps),
+the 1:2 clock of that memory, which the engines share. The speed grade
+``dispatcher_s64_g12`` is release 2.0 closed at that clock. It keeps the 64
+slots, macros, ports, modes and function of 2.0, and with them the outline
+of 318.33 x 238.68 um, the signal pins, the bump plan and the feed points,
+so it is a drop-in for 2.0 in the parent. Its names are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level
+     - ``dispatcher_s64_g12``
+   * - Sign-off configuration
+     - ``signoff/dispatcher_s64_g12.toml``
+   * - Build folder
+     - ``build/dispatcher_s64_g12``
+   * - Constraints
+     - ``constraints/g12/func.sdc``, ``constraints/g12/shift.sdc``,
+       ``constraints/g12/common.sdc``
+   * - Layout settings
+     - ``flow/settings_g12.tcl``, read after ``flow/settings_s64.tcl``
+   * - RTL file list
+     - ``rtl/g12/files.f``
+   * - Make targets
+     - ``make g12-TARGET`` for any target of the flow, ``make signoff-g12``
+
+The constraint files of 1.x and 2.0 (``constraints/*.sdc``) hold the
+1.1 GHz figures and stay byte for byte as released. Every stage reads the
+mode constraints from the folder named by the make variable ``SDC_DIR``,
+which is ``constraints/`` by default and ``constraints/g12/`` for the
+grade. A unit that the grade changes enters the grade's file list ahead
+of the shared RTL, so the RTL of 2.0 is not touched. ``make signoff-g12`` builds
+the grade from an empty build folder and signs it off alone, at four
+threads, as for 2.0.
+
+19.1 Targets
+------------
+
+The grade's targets are those of 2.0 with the changes below. The fetch
+unit and the engines run on the same clock, so each port budget keeps its
+share of the period, 65% on ingress as the statement of work gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - 2.0 (1.1 GHz)
+     - Grade (1.2 GHz)
+   * - ``clk`` period
+     - 909 ps
+     - 833 ps
+   * - ``clk`` uncertainty, setup and hold
+     - 27 ps, 8 ps
+     - 27 ps, 8 ps
+   * - Ingress, input and output delay
+     - 590 ps
+     - 542 ps (65%)
+   * - Issue and credit, input and output delay
+     - 410 ps
+     - 376 ps (45.1%)
+   * - ``rst_n``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+       in ``func``, half the period
+     - 454.5 ps
+     - 416.5 ps
+   * - Crossings and asynchronous inputs, maximum delay
+     - 909 ps
+     - 833 ps
+   * - Macro power for the drop, 256x128, 256x64, 256x32, 256x34 and
+       64x64
+     - 3.0, 2.0, 1.2, 1.2 and 1.5 mW
+     - 3.28, 2.19, 1.31, 1.31 and 1.64 mW
+   * - Static drop of the block, each rail
+     - 2%
+     - 1.9%
+
+The macro figures are those of the statement of work scaled by 1.2/1.1
+and rounded up to the next 10 uW. The other targets are unchanged. They are
+``ring_clk`` and the ring port budget of 2.5 ns (which also holds
+``ring_rst_n``, ``scan_in[16]`` and ``scan_out[16]``), scan shift at
+100 MHz, the corners, the cell list with SLVT at most 28% of instances,
+the latencies in cycles, the throughput, input hold of 15 ps (repaired to
+21 ps as in section 18.4), the fanout limit of 63 and the output
+transition limit of 150 ps.
+
+19.2 Budgets
+------------
+
+A port path keeps inside the block the period less the port's budget, less
+27 ps of setup uncertainty. The ingress thus keeps 833 - 542 - 27 = 264 ps
+at the grade, against 909 - 590 - 27 = 292 ps at 1.1 GHz. A path from one
+``clk`` register to another loses the whole 76 ps by which the period
+shrinks. A port path loses 76 ps less the amount by which its budget
+shrinks, which is 48 ps on ingress, 34 ps on issue and credit and 38 ps on
+reset and scan. The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Inside the block at 1.1 GHz (ps)
+     - Inside the block at 1.2 GHz (ps)
+     - Loss (ps)
+   * - Register to register
+     - 882
+     - 806
+     - 76
+   * - Ingress, in or out
+     - 292
+     - 264
+     - 28
+   * - Issue and credit, in or out
+     - 472
+     - 430
+     - 42
+   * - Reset and scan on ``clk``, in or out
+     - 427.5
+     - 389.5
+     - 38
+
+The block and its parent share the 2% on each rail, because their drops
+add. Release 2.0 read 1.94% on ``VDD`` (run record "S08 Sign-off of record
+of the 64-slot derivative, empty checkout", an estimate since the macro
+views are typical only), which left the parent 0.06%. The grade keeps the
+bump plan of 2.0, and its block limit of 1.9% per rail leaves the parent
+at least 0.1%. At 0.7 V, as in section 13, the limit is 13.3 mV on each
+rail, against 14 mV for 2%.
+
+19.3 Time base
+--------------
+
+The tick stays 16 ``clk`` cycles, which is 13.33 ns at the grade against
+14.54 ns at 1.1 GHz. A budget programmed in ticks therefore gives a
+deadline 8.3% shorter in time, since a budget of ``b`` ticks lasts
+``b`` x 13.33 ns. A parent that keeps its deadlines in ns must reprogram
+the budget table for the grade, with each word 1.2/1.1 times its value at
+1.1 GHz. The wrap of ``now`` falls after 224 ms and the longest budget is
+56 ms (244 ms and 61 ms at 1.1 GHz). The close margins of section 6.4 are
+counted in cycles, so they hold at the grade as they are.
+
+19.4 Latency
+------------
+
+No cycle is added at the grade. The latencies of sections 4.1 to 4.3 and
+7.3 stay as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Cycles
+   * - Last ingress beat to batch join, uncontended
+     - 3 to 5, bound 5
+   * - Issue decision to first engine beat
+     - exactly 6
+   * - One heap level
+     - 1
+   * - Due batch marked CLOSING after the join that made it due
+     - at most 3
+
+Neither bound has a spare cycle. One more register between the port
+flops and the table update moves the latest join to cycle 6, one more
+stage in the store read moves the first issue beat to cycle 7, and a heap
+level of two cycles breaks the following pop or the rate. Every timing fix
+of the grade is therefore made inside the cycle. The testbench of 2.0 at
+64 slots is locked for the grade and runs at 833 ps with the RTL's latency
+assertions, which judge every such fix.
+
+19.5 Closure
+------------
+
+The grade is closed from a trial of the RTL and floorplan of 2.0 at the
+grade's constraints, taken through placement, global route, detailed
+route and the router's ECO stage. Its worst paths are read by path class:
+the open-batch table by loop step, a slot's own due compare, the close
+limit broadcast, the heap compare on macro read data, ``scan_en`` into the
+``ring_clk`` flops and the port paths. Each class that fails is then fixed
+at its cause. An RTL change enters as a unit of the grade's own file list
+and is proved equal to its synthesized netlist. Placement passes when
+placed timing at SS, with scan flops, clock gates, OCV and uncertainty, is
+within 5% of the period (42 ps). The power grid inside the block is
+planned again where the drop lies, with the bump plan and feed points of
+2.0 kept.

@@ -22,7 +22,8 @@ G12_VARS       := RUN=$(G12_RUN) RTL_FILES=rtl/g12/files.f LEVEL_SETTINGS=$(G12_
 G12_SIGNOFF_THREADS := 4
 G12_SIGNOFF_FLAGS   ?=
 
-.PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-overflow g12-test signoff-g12 g12-signoff-run
+.PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-class-paths g12-overflow g12-test signoff-g12 g12-signoff-run \
+        g12-pins-table g12-check-pins g12-check-pins-cases
 
 g12-%:
 	$(MAKE) $(G12_VARS) $*
@@ -74,10 +75,49 @@ g12-table-paths:
 	  $(LAYOUT) flow/table_paths.tcl > $(G12_RUN)/logs/table_routed.log 2>&1
 	cat $(G12_RUN)/reports/table_placed.txt $(G12_RUN)/reports/table_routed.txt
 
+# Worst path of each class that the grade is judged by, placed and routed
+g12-class-paths:
+	$(G12_TABLE_ENV) CLASS_DEF=$(G12_RUN)/flow/6_placed.def CLASS_TREE=0 CLASS_REPORT=$(G12_RUN)/reports/class_placed.txt \
+	  $(LAYOUT) flow/class_paths.tcl > $(G12_RUN)/logs/class_placed.log 2>&1
+	$(G12_TABLE_ENV) CLASS_DEF=$(G12_RUN)/flow/10_eco.def CLASS_TREE=1 CLASS_REPORT=$(G12_RUN)/reports/class_routed.txt \
+	  $(LAYOUT) flow/class_paths.tcl > $(G12_RUN)/logs/class_routed.log 2>&1
+	cat $(G12_RUN)/reports/class_placed.txt $(G12_RUN)/reports/class_routed.txt
+
 # Overflow after repair of the global route, by place and unit
 g12-overflow: $(G12_RUN)/flow/8_global_route.def
 	python3 flow/overflow_causes.py --report $(G12_RUN)/reports/8_congestion.rpt \
 	  --def $(G12_RUN)/flow/8_global_route.def $(S64_MACRO_LEFS) --out $(G12_RUN)/reports/8_overflow_causes.txt
+
+# ----------------------------------------------------------------------------
+# Pins and feed points of release 2.0
+# ----------------------------------------------------------------------------
+
+# The grade replaces 2.0 in the parent, so its die, signal pins and feed
+# points must be those of 2.0. The floorplan fixes 2.0's pins and no later
+# stage moves them, so the table is written from that stage.
+G12_PINS_TABLE := signoff/pins_s64.txt
+G12_PINS_VIEW  ?= $(G12_FINAL_DEF)
+G12_PINS_CASE  := tests/cases/pins_moved
+
+g12-pins-table:
+	$(MAKE) s64-floorplan
+	python3 scripts/check_pins.py --write $(G12_PINS_TABLE) --pins $(S64_RUN)/flow/1_floorplan.def
+
+g12-check-pins: $(G12_SOURCES)
+	python3 scripts/check_pins.py --pins $(G12_PINS_VIEW) --reference $(G12_PINS_TABLE) \
+	  --sources $(G12_SOURCES) --reference-sources $(S64_SOURCES)
+
+# The check must refuse a pin moved by 0.5 um and a missing feed point.
+g12-check-pins-cases:
+	@mkdir -p $(G12_RUN)/logs
+	@if python3 scripts/check_pins.py --pins $(G12_PINS_CASE)/moved.def --reference $(G12_PINS_CASE)/reference.txt \
+	  --sources $(G12_PINS_CASE)/reference_sources.toml --reference-sources $(G12_PINS_CASE)/reference_sources.toml \
+	  > $(G12_RUN)/logs/pins_moved.log; then echo "check_pins passed a moved pin"; exit 1; fi
+	@grep -h 'FAIL: pin sq_valid moved' $(G12_RUN)/logs/pins_moved.log
+	@if python3 scripts/check_pins.py --pins $(G12_PINS_CASE)/kept.lef --reference $(G12_PINS_CASE)/reference.txt \
+	  --sources $(G12_PINS_CASE)/one_missing.toml --reference-sources $(G12_PINS_CASE)/reference_sources.toml \
+	  > $(G12_RUN)/logs/feed_point_missing.log; then echo "check_pins passed a missing feed point"; exit 1; fi
+	@grep -h 'FAIL: VDD feed point' $(G12_RUN)/logs/feed_point_missing.log
 
 # ----------------------------------------------------------------------------
 # Own checks and sign-off
@@ -87,10 +127,12 @@ g12-overflow: $(G12_RUN)/flow/8_global_route.def
 # equivalence of the synthesized and final netlists with the RTL
 g12-checks:
 	$(MAKE) -j 3 $(G12_VARS) check-floorplan check-route eco1-checks equiv
+	$(MAKE) g12-check-pins-cases g12-check-pins
 
 # CI: the bench at 64 slots, placement with its floorplan and early checks
 g12-test: $(G12_DESIGN)
 	signoff run $(G12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_g12
+	$(MAKE) g12-check-pins-cases
 	$(MAKE) $(G12_VARS) place
 	$(MAKE) $(G12_VARS) check-floorplan
 	$(MAKE) $(G12_VARS) early

@@ -35,11 +35,16 @@ puts "clock_tree: [llength $macro_clock_pins] macro clock pins held off the tree
 # Trees of clk and ring_clk
 # ----------------------------------------------------------------------------
 
+# A level may cap the sinks of a leaf buffer below what the fanout limit allows.
+set tree_options {}
+if {$clock_cluster_size > 0} {
+  lappend tree_options -sink_clustering_size $clock_cluster_size
+}
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -max_skew $clock_max_skew \
-  -no_inverters
+  -no_inverters {*}$tree_options
 
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the register tree
@@ -177,8 +182,115 @@ foreach {name net x y} $roots {
   [$root findITerm Y] connect $net
 }
 set_dont_touch [get_nets scan_en]
-puts "clock_tree: scan_en tree of [llength $buffers] buffers taken down; $ring_count ring_clk and\
-  [expr {[llength $sinks] - $ring_count}] other enables on two roots"
+
+# A level may give each branch of scan_en a planned tree: leaf buffers for
+# groups of nearby flops, and above them buffers for groups of those, split
+# in halves across the longer side until a group is small enough. Left to
+# repair, the ring branch became a chain of four cells and the clk branch
+# chains of up to 16 cells, which the half-period budget of scan_en at
+# 1.2 GHz cannot carry. The tree's cells and nets are held from repair, but
+# for the root's own net, which repair may buffer.
+proc split_groups {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half   [expr {[llength $points] / 2}]
+  concat [split_groups [lrange $points 0 [expr {$half - 1}]] $limit] \
+         [split_groups [lrange $points $half end] $limit]
+}
+
+# Points are {iterm x y}; each group gets a cell at its centre that drives
+# the group's pins and becomes a point of the level above.
+proc enable_tree {branch net points leaf_size branching leaf_cell node_cell} {
+  global block
+  set level 0
+  set limit $leaf_size
+  set cell  $leaf_cell
+  set held  {}
+  while {[llength $points] > ($level ? $branching : 0)} {
+    set next  {}
+    set index 0
+    foreach group [split_groups $points $limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      set x    [expr {$sum_x / [llength $group]}]
+      set y    [expr {$sum_y / [llength $group]}]
+      set name scan_en_${branch}_L${level}_$index
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      set out  [odb::dbNet_create $block $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm Y] connect $out
+      foreach point $group {
+        set iterm [lindex $point 0]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $out
+      }
+      lappend next [list [$inst findITerm A] $x $y]
+      lappend held $name
+      incr index
+    }
+    puts "clock_tree: scan_en $branch level $level, [llength $next] cells for [llength $points] pins"
+    set points $next
+    set limit  $branching
+    set cell   $node_cell
+    incr level
+  }
+  foreach point $points {
+    [lindex $point 0] connect $net
+  }
+  return $held
+}
+
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  return $points
+}
+
+if {$scan_ring_leaf_flops > 0} {
+  set ring_points [net_points $ring_net]
+  [$block findInst scan_en_ring_root] swapMaster [[ord::get_db] findMaster $scan_ring_root_buffer]
+  set held [enable_tree ring $ring_net $ring_points $scan_ring_leaf_flops 32 $scan_leaf_buffer $scan_leaf_buffer]
+
+  # The enable's setup at an RVT scan flop is 61 ps on a falling edge at SS,
+  # 45 ps at LVT, so the ring flops go to LVT.
+  set swapped 0
+  foreach point $ring_points {
+    set inst   [[lindex $point 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_R$} $master {_L} faster]} {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      incr swapped
+    }
+  }
+  puts "clock_tree: $swapped ring flops to LVT"
+  set_dont_touch [get_cells [concat scan_en_ring_root $held]]
+  set_dont_touch [get_nets [concat scan_en_ring $held]]
+}
+
+if {$scan_clk_leaf_flops > 0} {
+  set built [enable_tree clk $clk_net [net_points $clk_net] $scan_clk_leaf_flops $scan_clk_branching \
+    $scan_leaf_buffer $scan_node_buffer]
+  set held [lsearch -all -inline -glob $built scan_en_clk_L0_*]
+  set_dont_touch [get_cells $held]
+  set_dont_touch [get_nets $held]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

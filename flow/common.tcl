@@ -85,6 +85,19 @@ proc read_checkpoint {def {corners {}} {tree_built 0}} {
   if {[llength $port_buffers]} {
     set_dont_touch $port_buffers
   }
+
+  # Planned trees of scan_en stay as the clock tree stage built them.
+  set tree_cells [get_cells -quiet scan_en_*_L0_*]
+  if {[llength $tree_cells]} {
+    set_dont_touch $tree_cells
+    set_dont_touch [get_nets scan_en_*_L0_*]
+  }
+  # The ring branch also keeps its root on the pin's own net, ahead of the
+  # clk branch and of any buffer that repair would put at the pin.
+  if {[llength [get_cells -quiet scan_en_ring_L*]]} {
+    set_dont_touch [get_cells scan_en_ring_root]
+    set_dont_touch [get_nets {scan_en scan_en_ring}]
+  }
 }
 
 # Removed cells have no Liberty here; the rest of the list is barred.

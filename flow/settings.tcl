@@ -106,12 +106,23 @@ set clock_wire_layer   M5
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
+# Sinks of a leaf buffer at most (0: as the fanout limit allows)
+set clock_cluster_size 0
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 # Setup is repaired to 30 ps here, 25 ps at global route and 15 ps in the
 # ECO, because detailed routing and the sign-off extraction each moved the
 # worst paths by 10 to 20 ps either way.
 set cts_setup_margin   30
 set scan_root_buffer   BUFx16f_ASAP7_75t_L
+# Planned trees of scan_en: flops under each leaf buffer of the ring_clk
+# and clk branches, buffers under each cell above the leaves, and the cells
+# (0: the branch is left to repair, as in releases 1.0 to 2.0)
+set scan_ring_leaf_flops  0
+set scan_clk_leaf_flops   0
+set scan_clk_branching    8
+set scan_leaf_buffer      BUFx12f_ASAP7_75t_L
+set scan_node_buffer      BUFx16f_ASAP7_75t_L
+set scan_ring_root_buffer BUFx16f_ASAP7_75t_L
 set hold_margin        10
 
 # ----------------------------------------------------------------------------

@@ -7,3 +7,40 @@
 source flow/settings_s64.tcl
 
 set level_sdc          {eco/fanout.sdc}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# scan_en reaches the ring_clk flops under a bound of one period from half a
+# period after the mean clk arrival, so at 833 ps its branch to the ring box
+# keeps about 120 ps for its wires, cells and the enable's setup. It gets a
+# root and leaves of its own, each leaf for at most 26 flops, in SLVT and
+# held from repair, and its flops go to LVT. Six leaves of up to 105 flops
+# and RVT flops took 110 ps to the pins and 84 ps of setup; inverters at
+# root and leaves loaded the root with 113 fF.
+set scan_ring_leaf_flops  26
+set scan_leaf_buffer      BUFx12f_ASAP7_75t_SL
+set scan_ring_root_buffer BUFx16f_ASAP7_75t_SL
+
+# The clk branch of scan_en loses 38 ps of its budget at 833 ps too, and
+# repair's chains of up to 16 cells left 6,676 enables short by up to 29 ps
+# once the tree was SLVT. It gets a planned tree of SLVT buffers: leaves for
+# 24 flops, eight cells under each above them.
+set scan_clk_leaf_flops   24
+set scan_clk_branching    4
+set scan_node_buffer      BUFx16f_ASAP7_75t_SL
+
+# With leaves of up to 63 flops (the fanout limit) the tree reached the
+# registers after 290 to 314 ps at SS, against 256 to 277 ps in 2.0, which
+# built 1,074 leaves where the grade's first trial built 674. Each ps of
+# insertion delay is lost on scan_en into the ring flops, and 5% of it on
+# every register path by the derates.
+set clock_cluster_size 24
+
+# The tree is built of SLVT buffers, which the cell list allows for logic
+# cells. They take about 15% off the insertion delay that scan_en waits for
+# and that the derates charge on every register path.
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL

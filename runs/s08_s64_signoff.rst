@@ -80,7 +80,7 @@ power and the drop rest on the typical-only SRAM models and are estimates.
      - 28 of 30, control 20 of 20
      - 28 of 30, control 19 of 20
    * - Cells, buffers and ties aside
-     - 110,080
+     - 110,084 (see below)
      - 110,084
    * - Cell area
      - 20,074 um2
@@ -100,6 +100,12 @@ power and the drop rest on the typical-only SRAM models and are estimates.
    * - LVS, routing
      - clean, 0 opens, 0 shorts
      - the same
+
+The cell count without buffers and ties is sign-off's ``logic_cells``.
+The figure first recorded here, 110,080, was wrong. 2.0 rebuilt from an
+empty clone of commit a8bb835 gives this run's final DEF to the MD5 sum,
+and ``signoff run --only size`` on its synthesized netlist reads 110,084,
+as in S07.
 
 The worst setup end is again the scan enable of a ring port register
 (``scan_en`` to ``u_ring_unit.in_data_reg[58]``). The worst hold at FF is

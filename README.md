@@ -122,7 +122,7 @@ south pins. The routed layout is in [doc/layout_s64.png](doc/layout_s64.png).
 | Input hold at FF | 15 ps on every input port, both modes (own script) | 21.0 ps |
 | Port setup after the hold rounds | within 18.2 ps of the start (own script) | 7.7 ps lost at most (`ring_rst_n`, shift) |
 | Throughput | at most 2.0 cycles per descriptor in and out | 2.0 and 2.0 |
-| Size | about 110,000 cells at 64 slots, at most 220,000 | 110,299 synthesized (110,080 without buffers and ties) |
+| Size | about 110,000 cells at 64 slots, at most 220,000 | 110,299 synthesized (110,084 without buffers and ties, sign-off's `logic_cells`) |
 | Outline | 4:3, 62% starting utilization | die 318.33 x 238.68 um (75,979 um2), 62.0% |
 | Static IR drop | at most 2% per rail | 1.94% VDD, 1.33% VSS (estimate) |
 | Fanout, output edges | 63 loads, 150 ps | 63 at most, met (sign-off electrical) |

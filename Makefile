@@ -269,6 +269,7 @@ test:
 	$(MAKE) check-ports-cases check-held-cases
 	$(MAKE) equiv-layout EQUIV_LAYOUT=$(ECO_FLOW)/10_eco.def EQUIV_DIR=$(BUILD)/verify_eco1
 	$(MAKE) s64-test
+	$(MAKE) g12-test
 
 # Release 1.0 from a clean checkout to GDS with the project's own checks,
 # its whole sign-off, then the ECO with its checks and sign-off. Outside CI.

@@ -152,7 +152,7 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift, then the ECO of 1.1, the failing cases of its checks and the equivalence of its netlist, then the derivative's bench, placement, floorplan check, early sign-off and the equivalence of its synthesized netlist |
+| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift, then the ECO of 1.1, the failing cases of its checks and the equivalence of its netlist, then the derivative's bench, placement, floorplan check, early sign-off and the equivalence of its synthesized netlist, then the 1.2 GHz grade's bench, the failing cases of its pin check, its placement, floorplan check and early sign-off |
 | `make place` | Cell list, synthesis and layout through detailed placement |
 | `make final views picture` | Layout through routing, ECO and finishing to GDS, the hand-off views and the pictures |
 | `make signoff` | Release 1.0 from a clean checkout with the project's own checks and its whole sign-off, then the ECO with its own checks and sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`) |
@@ -169,6 +169,10 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 | `make s64-checks` | The derivative's floorplan, route, port, cell list, scan, reset and equivalence checks |
 | `make signoff-s64` | The derivative from an empty build folder to its whole sign-off, alone at four threads |
 | `tb/s64/run.sh` | Every run of the derivative's bench in Verilator |
+| `make g12-place`, `make g12-layout` | The 1.2 GHz grade through placement, or through routing, input hold rounds, GDS and pictures (any main target as `g12-TARGET`) |
+| `make g12-class-paths`, `make g12-table-paths` | The grade's worst path of each path class, and of each step of the table loop, placed and routed |
+| `make g12-checks` | The grade's floorplan, route, port, cell list, scan, reset, equivalence and pin checks |
+| `make signoff-g12` | The grade from an empty build folder to its whole sign-off, alone at four threads |
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt
 by `make` from committed files. From an empty checkout, the layout through

@@ -12,9 +12,9 @@
 ../ingress.sv
 ../classifier.sv
 ../time_base.sv
-../obt_slot.sv
+obt_slot.sv
 ../close_arbiter.sv
-../open_batch_table.sv
+open_batch_table.sv
 ../heap_flop_level.sv
 ../heap_sram_level.sv
 ../heap_stage.sv

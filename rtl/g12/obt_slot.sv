@@ -53,21 +53,22 @@ module obt_slot
   logic [CLASS_W-1:0]  limit_class;
   logic [TIME_W-1:0]   limit;
   logic                limit_reached;
-  logic [TIME_W-1:0]   lead;
 
-  // Unsigned a >= b as a tree of greater and equal flags
-  function automatic logic at_least(input logic [TIME_W-2:0] a, input logic [TIME_W-2:0] b);
+  // Sign of a - b clear
+  // The carry into the top bit is a tree compare of the lower bits, because
+  // the subtract built as a ripple chain missed the clock.
+  function automatic logic sign_clear(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b);
     logic [TIME_W-2:0] greater;
     logic [TIME_W-2:0] equal;
-    greater = a & ~b;
-    equal   = ~(a ^ b);
+    greater = a[TIME_W-2:0] & ~b[TIME_W-2:0];
+    equal   = ~(a[TIME_W-2:0] ^ b[TIME_W-2:0]);
     for (int span = 1; span < TIME_W - 1; span = span * 2) begin
       for (int low = 0; low + span < TIME_W - 1; low = low + 2 * span) begin
         greater[low] = greater[low + span] | (equal[low + span] & greater[low]);
         equal[low]   = equal[low + span] & equal[low];
       end
     end
-    return greater[0] | equal[0];
+    return a[TIME_W-1] ^ b[TIME_W-1] ^ (greater[0] | equal[0]);
   endfunction
 
   // Match
@@ -92,8 +93,9 @@ module obt_slot
   // limit is loaded every cycle with the next close limit of the class that
   // key holds while the slot is open, and of the arrival's class otherwise,
   // since an open slot keeps its key and a slot opens only from load_new.
-  // In every cycle in which the slot is open, limit then equals the table's
-  // close limit of its class, and the due compare reads two local flops.
+  // In every cycle in which the slot is open, limit then holds class_time +
+  // close_margin of its class from the cycle before, and the due compare
+  // reads two local flops.
   assign limit_class = open ? key[KEY_W-1 -: CLASS_W] : arr_key[KEY_W-1 -: CLASS_W];
 
   always_ff @(posedge clk) begin
@@ -104,12 +106,8 @@ module obt_slot
   // A member's deadline enters the batch deadline in the cycle after its
   // join and the due flag is registered, so a batch made due by a join
   // becomes CLOSING up to three cycles after it and may take joins then.
-  // The due flag, the inverted sign of limit - deadline, is formed from the
-  // top bits and a tree compare of the rest, because the subtract built as
-  // a ripple chain missed the clock.
-  assign limit_reached = limit[TIME_W-1] ^ deadline[TIME_W-1] ^ at_least(limit[TIME_W-2:0], deadline[TIME_W-2:0]);
-  assign lead          = tail_deadline - deadline;
-  assign tail_earlier  = lead[TIME_W-1];
+  assign limit_reached = sign_clear(limit, deadline);
+  assign tail_earlier  = ~sign_clear(tail_deadline, deadline);
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -122,12 +122,24 @@ module open_batch_table
 
   // Each slot registers the close limit of its own class, so the table
   // passes on the next close limit instead of registering it.
+  localparam int HALF_W = TIME_W / 2;
+
   logic [CLASSES-1:0][TIME_W-1:0] limit_next;
   logic [COUNT_W-1:0]             max_batch_q;
 
+  // Carry-select sum, to leave the broadcast most of the cycle
   always_comb begin
-    for (int c = 0; c < CLASSES; c++)
-      limit_next[c] = class_time[c] + TIME_W'(close_margin[c]);
+    for (int c = 0; c < CLASSES; c++) begin
+      logic [TIME_W-1:0]   margin;
+      logic [HALF_W:0]     low_sum;
+      logic [HALF_W-1:0]   high_sum;
+      logic [HALF_W-1:0]   high_carry;
+      margin     = TIME_W'(close_margin[c]);
+      low_sum    = {1'b0, class_time[c][HALF_W-1:0]} + {1'b0, margin[HALF_W-1:0]};
+      high_sum   = class_time[c][TIME_W-1:HALF_W] + margin[TIME_W-1:HALF_W];
+      high_carry = class_time[c][TIME_W-1:HALF_W] + margin[TIME_W-1:HALF_W] + HALF_W'(1);
+      limit_next[c] = {low_sum[HALF_W] ? high_carry : high_sum, low_sum[HALF_W-1:0]};
+    end
   end
 
   always_ff @(posedge clk) begin

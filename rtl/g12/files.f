@@ -17,7 +17,7 @@
 ../open_batch_table.sv
 ../heap_flop_level.sv
 ../heap_sram_level.sv
-../heap_stage.sv
+heap_stage.sv
 ../deadline_heap.sv
 ../head_buffer.sv
 ../batch_order.sv

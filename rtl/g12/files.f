@@ -19,15 +19,15 @@
 ../heap_sram_level.sv
 heap_stage.sv
 ../deadline_heap.sv
-../head_buffer.sv
-../batch_order.sv
+head_buffer.sv
+batch_order.sv
 ../link_manager.sv
 ../store_bank.sv
 ../descriptor_store.sv
-../issue_unit.sv
+issue_unit.sv
 ../async_fifo.sv
 ../ring_node.sv
 ../config_regs.sv
 ../status_counters.sv
 ../ring_unit.sv
-../dispatcher.sv
+dispatcher.sv

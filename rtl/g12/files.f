@@ -11,7 +11,7 @@
 ../init_sweep.sv
 ../ingress.sv
 ../classifier.sv
-../time_base.sv
+time_base.sv
 ../obt_slot.sv
 ../close_arbiter.sv
 ../open_batch_table.sv

@@ -16,7 +16,7 @@ time_base.sv
 ../close_arbiter.sv
 ../open_batch_table.sv
 ../heap_flop_level.sv
-../heap_sram_level.sv
+heap_sram_level.sv
 heap_stage.sv
 ../deadline_heap.sv
 head_buffer.sv

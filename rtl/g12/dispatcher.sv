@@ -175,8 +175,8 @@ module dispatcher
   logic [BEAT_W-1:0]                   st_rd_data;
 
   // Configuration and budget access
-  logic [ALGORITHMS-1:0][ENGINES-1:0]  cap_mask;
-  logic [ENGINE_W-1:0]                 default_engine;
+  logic [ALGORITHMS-1:0][ENGINES-1:0]  alg_engines;
+  logic [ALGORITHMS-1:0]               alg_none;
   logic [ENGINES-1:0][CREDIT_W-1:0]    credit_limit;
   logic [CLASSES-1:0][MARGIN_W-1:0]    close_margin;
   logic [COUNT_W-1:0]                  max_batch;
@@ -401,8 +401,8 @@ module dispatcher
     .pop_valid       (pop_valid),
     .pop_class       (pop_class),
     .pop_index       (pop_index),
-    .cap_mask        (cap_mask),
-    .default_engine  (default_engine),
+    .alg_engines     (alg_engines),
+    .alg_none        (alg_none),
     .credit_limit    (credit_limit),
     .walk_valid      (walk_valid),
     .walk_head       (walk_head),
@@ -446,8 +446,8 @@ module dispatcher
     .ring_out_valid     (ring_out_valid),
     .ring_out_ready     (ring_out_ready),
     .ring_out_data      (ring_out_data),
-    .cap_mask           (cap_mask),
-    .default_engine     (default_engine),
+    .alg_engines        (alg_engines),
+    .alg_none           (alg_none),
     .credit_limit       (credit_limit),
     .close_margin       (close_margin),
     .max_batch          (max_batch),

@@ -27,7 +27,7 @@ batch_order.sv
 issue_unit.sv
 ../async_fifo.sv
 ../ring_node.sv
-../config_regs.sv
+config_regs.sv
 ../status_counters.sv
-../ring_unit.sv
+ring_unit.sv
 dispatcher.sv

@@ -25,8 +25,8 @@ module issue_unit
   output logic [REC_W-1:0]                    pop_index,
 
   // Configuration
-  input  logic [ALGORITHMS-1:0][ENGINES-1:0]  cap_mask,
-  input  logic [ENGINE_W-1:0]                 default_engine,
+  input  logic [ALGORITHMS-1:0][ENGINES-1:0]  alg_engines,
+  input  logic [ALGORITHMS-1:0]               alg_none,
   input  logic [ENGINES-1:0][CREDIT_W-1:0]    credit_limit,
 
   // Batch walk
@@ -131,8 +131,6 @@ module issue_unit
 
   logic [LEFT_W-1:0]                 stream_left;
   logic                              can_decide;
-  logic [ALGORITHMS-1:0]             alg_none;
-  logic [ALGORITHMS-1:0][ENGINES-1:0] alg_capable;
   logic [CLASSES-1:0][ENGINES-1:0]   capable;
   logic [CLASSES-1:0][ENGINES-1:0]   eligible;
   logic [CLASSES-1:0]                no_engine;
@@ -149,12 +147,6 @@ module issue_unit
   // are made in odd cycles and every beat 0 read falls in an even one.
   assign can_decide = init_done & phase & (stream_left <= LEFT_W'(1));
 
-  // Engines of each algorithm, from the configuration alone
-  for (genvar a = 0; a < ALGORITHMS; a++) begin : g_algorithm
-    assign alg_none[a]    = (cap_mask[a] == '0);
-    assign alg_capable[a] = alg_none[a] ? (ENGINES'(1) << default_engine) : cap_mask[a];
-  end
-
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
     logic [ENGINES-1:0] masked;
 
@@ -165,7 +157,7 @@ module issue_unit
       logic [ALGORITHMS-1:0] engine_algs;
 
       for (genvar a = 0; a < ALGORITHMS; a++) begin : g_bit
-        assign engine_algs[a] = alg_capable[a][e];
+        assign engine_algs[a] = alg_engines[a][e];
       end
 
       assign capable[c][e]  = |(front_alg_hot[c] & engine_algs);

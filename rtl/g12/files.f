@@ -15,10 +15,10 @@ time_base.sv
 ../obt_slot.sv
 ../close_arbiter.sv
 ../open_batch_table.sv
-../heap_flop_level.sv
+heap_flop_level.sv
 heap_sram_level.sv
 heap_stage.sv
-../deadline_heap.sv
+deadline_heap.sv
 head_buffer.sv
 batch_order.sv
 ../link_manager.sv

@@ -24,6 +24,7 @@ module heap_stage
   output logic [TIME_W+REC_W-1:0]       write_entry,
 
   output logic                          out_valid,
+  output logic                          out_insert,
   output logic [1:0]                    out_kind,
   output logic [6:0]                    out_node,
   output logic [TIME_W+REC_W-1:0]       out_entry,
@@ -212,15 +213,17 @@ module heap_stage
   // Operation for the next level
   // A pop that leaves level 6 moves no entry, so it ends there.
   if (LEVEL < LEAF_LEVEL) begin : g_next
-    assign out_valid = (is_insert & ~op_empty)
-                     | ((LEVEL < LEAF_LEVEL - 1) & is_pop & any_child)
-                     | (is_replace & sift);
+    assign out_insert = is_insert & ~op_empty;
+    assign out_valid  = out_insert
+                      | ((LEVEL < LEAF_LEVEL - 1) & is_pop & any_child)
+                      | (is_replace & sift);
     assign out_kind  = op_kind;
     assign out_node  = 7'({op_node, update_right});
     assign out_entry = (is_insert & insert_before_self) ? self_entry : op_entry;
     assign out_empty = (insert_right ? right_count : left_count) == '0;
   end else begin : g_last
     assign out_valid = 1'b0;
+    assign out_insert = 1'b0;
     assign out_kind  = '0;
     assign out_node  = '0;
     assign out_entry = '0;

@@ -47,10 +47,24 @@ module head_buffer
   localparam int RECORD_W = REC_DICT_LSB + DICT_W;
 
   // Signed 24-bit difference, a earlier than b
+  // The sign is the top bits' difference and the borrow out of the lower
+  // bits, formed as a compare tree of bit pairs.
   function automatic logic earlier(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b);
-    logic [TIME_W-1:0] difference;
-    difference = a - b;
-    return difference[TIME_W-1];
+    logic [31:0] less;
+    logic [31:0] equal;
+    less  = '0;
+    equal = '1;
+    for (int i = 0; i < TIME_W - 1; i++) begin
+      less[i]  = ~a[i] & b[i];
+      equal[i] = a[i] ~^ b[i];
+    end
+    for (int span = 16; span >= 1; span = span / 2) begin
+      for (int i = 0; i < span; i++) begin
+        less[i]  = less[2*i+1] | (equal[2*i+1] & less[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    return a[TIME_W-1] ^ b[TIME_W-1] ^ less[0];
   endfunction
 
   function automatic logic [ALGORITHMS-1:0] alg_hot(input logic [REC_DICT_LSB+DICT_W-1:0] value);
@@ -91,6 +105,8 @@ module head_buffer
   logic [REC_W-1:0]     shifted_index    [DEPTH];
   logic [RECORD_W-1:0]  shifted_record   [DEPTH];
 
+  logic [DEPTH-1:0]     shift;
+  logic [DEPTH-1:0]     close_before;
   logic [DEPTH-1:0]     close_earlier;
   logic [DEPTH-1:0]     close_slot;
   logic                 heap_empty;
@@ -147,8 +163,13 @@ module head_buffer
   assign pop_second = pop & ~pop_first;
 
   always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      shift[i] = (i == 0) ? pop_first : (pop && i < DEPTH - 1);
+  end
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if ((i == 0) ? pop_first : (pop && i < DEPTH - 1)) begin
+      if (shift[i]) begin
         shifted_valid[i]    = valid[i+1];
         shifted_waiting[i]  = filled_waiting[i+1];
         shifted_asked[i]    = filled_asked[i+1];
@@ -182,11 +203,21 @@ module head_buffer
 
   // Close placement
   // A close goes into the buffer ahead of the first later entry, or at the
-  // end while the heap is empty. Otherwise it goes to the heap.
+  // end while the heap is empty. Otherwise it goes to the heap. The close
+  // is compared with every entry before the pop shift, which then picks
+  // the result of the entry that lands in each slot.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      close_before[i] = earlier(close_deadline, deadline[i]);
+  end
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      close_earlier[i] = shifted_valid[i] & earlier(close_deadline, shifted_deadline[i]);
-      close_slot[i]    = ~shifted_valid[i] | close_earlier[i];
+      if (shift[i])
+        close_earlier[i] = shifted_valid[i] & close_before[(i + 1) % DEPTH];
+      else
+        close_earlier[i] = shifted_valid[i] & close_before[i];
+      close_slot[i] = ~shifted_valid[i] | close_earlier[i];
     end
   end
 

@@ -237,17 +237,17 @@ module issue_unit
     end
   end
 
-  // The pop fields load every cycle and pop_valid qualifies them, to keep
-  // the late decision off their enable
+  // The pop and walk fields load every cycle and pop_valid and walk_valid
+  // qualify them, to keep the late decision off their enable
   always_ff @(posedge clk) begin
-    pop_class <= pick_class;
-    pop_index <= pick_index;
+    pop_class  <= pick_class;
+    pop_index  <= pick_index;
+    walk_head  <= front_head[pick_class];
+    walk_count <= pick_count;
   end
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      walk_head    <= front_head[pick_class];
-      walk_count   <= pick_count;
       batch_engine <= pick_engine;
       batch_class  <= pick_class;
     end

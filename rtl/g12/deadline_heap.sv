@@ -43,6 +43,8 @@ module deadline_heap
   logic [1:0]            stage_kind  [LEVELS];
   logic [6:0]            stage_node  [LEVELS];
   logic [ENTRY_W-1:0]    stage_entry [LEVELS];
+  logic [ENTRY_W-1:0]    stage_swap_entry [LEVELS];
+  logic                  stage_swap  [LEVELS];
   logic                  stage_empty [LEVELS];
 
   // Stage outputs to the next stage
@@ -51,6 +53,8 @@ module deadline_heap
   logic [1:0]            next_kind  [LEVELS];
   logic [6:0]            next_node  [LEVELS];
   logic [ENTRY_W-1:0]    next_entry [LEVELS];
+  logic [ENTRY_W-1:0]    next_swap_entry [LEVELS];
+  logic                  next_swap  [LEVELS];
   logic                  next_empty [LEVELS];
 
   // Level ports
@@ -78,6 +82,8 @@ module deadline_heap
   assign stage_kind[0]  = {op_pop, op_insert};
   assign stage_node[0]  = '0;
   assign stage_entry[0] = insert_entry;
+  assign stage_swap_entry[0] = '0;
+  assign stage_swap[0]  = 1'b0;
   assign stage_empty[0] = empty;
 
   // Entry count
@@ -105,30 +111,36 @@ module deadline_heap
       assign stage_kind[level]  = next_kind[level-1];
       assign stage_node[level]  = next_node[level-1];
       assign stage_entry[level] = next_entry[level-1];
+      assign stage_swap_entry[level] = next_swap_entry[level-1];
+      assign stage_swap[level]  = next_swap[level-1];
       assign stage_empty[level] = next_empty[level-1];
     end
 
     heap_stage #(
       .LEVEL (level)
     ) u_stage (
-      .clk         (clk),
-      .rst         (rst),
-      .in_valid    (stage_valid[level]),
-      .in_kind     (stage_kind[level]),
-      .in_node     (stage_node[level]),
-      .in_entry    (stage_entry[level]),
-      .in_empty    (stage_empty[level]),
-      .self_pair   (level_pair[level]),
-      .child_pair  (level_pair[level+1]),
-      .write_valid (write_valid[level]),
-      .write_node  (write_node[level]),
-      .write_entry (write_entry[level]),
-      .out_valid   (next_valid[level]),
-      .out_insert  (next_insert[level]),
-      .out_kind    (next_kind[level]),
-      .out_node    (next_node[level]),
-      .out_entry   (next_entry[level]),
-      .out_empty   (next_empty[level])
+      .clk            (clk),
+      .rst            (rst),
+      .in_valid       (stage_valid[level]),
+      .in_kind        (stage_kind[level]),
+      .in_node        (stage_node[level]),
+      .in_entry       (stage_entry[level]),
+      .in_swap_entry  (stage_swap_entry[level]),
+      .in_swap        (stage_swap[level]),
+      .in_empty       (stage_empty[level]),
+      .self_pair      (level_pair[level]),
+      .child_pair     (level_pair[level+1]),
+      .write_valid    (write_valid[level]),
+      .write_node     (write_node[level]),
+      .write_entry    (write_entry[level]),
+      .out_valid      (next_valid[level]),
+      .out_insert     (next_insert[level]),
+      .out_kind       (next_kind[level]),
+      .out_node       (next_node[level]),
+      .out_entry      (next_entry[level]),
+      .out_swap_entry (next_swap_entry[level]),
+      .out_swap       (next_swap[level]),
+      .out_empty      (next_empty[level])
     );
   end
 

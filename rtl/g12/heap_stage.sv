@@ -14,6 +14,8 @@ module heap_stage
   input  logic [1:0]                    in_kind,
   input  logic [6:0]                    in_node,
   input  logic [TIME_W+REC_W-1:0]       in_entry,
+  input  logic [TIME_W+REC_W-1:0]       in_swap_entry,
+  input  logic                          in_swap,
   input  logic                          in_empty,
 
   input  logic [2*(TIME_W+REC_W)-1:0]   self_pair,
@@ -28,6 +30,8 @@ module heap_stage
   output logic [1:0]                    out_kind,
   output logic [6:0]                    out_node,
   output logic [TIME_W+REC_W-1:0]       out_entry,
+  output logic [TIME_W+REC_W-1:0]       out_swap_entry,
+  output logic                          out_swap,
   output logic                          out_empty
 );
 
@@ -97,9 +101,13 @@ module heap_stage
     assign op_valid = in_valid;
     assign op_kind  = in_kind;
     assign op_node  = '0;
-    assign op_entry = in_entry;
+    assign op_entry = in_swap ? in_swap_entry : in_entry;
     assign op_empty = in_empty;
   end else begin : g_register
+    logic               swap;
+    logic [ENTRY_W-1:0] carried_entry;
+    logic [ENTRY_W-1:0] swap_entry;
+
     always_ff @(posedge clk) begin
       if (rst)
         op_valid <= 1'b0;
@@ -110,11 +118,18 @@ module heap_stage
     // Fields load every cycle, the valid bit qualifies them, so that the
     // late compare result does not also drive a load enable
     always_ff @(posedge clk) begin
-      op_kind  <= in_kind;
-      op_node  <= in_node;
-      op_entry <= in_entry;
-      op_empty <= in_empty;
+      op_kind       <= in_kind;
+      op_node       <= in_node;
+      carried_entry <= in_entry;
+      swap_entry    <= in_swap_entry;
+      swap          <= in_swap;
+      op_empty      <= in_empty;
     end
+
+    // The insert compare of the level above picks the carried entry here,
+    // a cycle later, so that it loads one flop rather than the whole entry.
+    // The pick is done before this level's read data arrives.
+    assign op_entry = swap ? swap_entry : carried_entry;
   end
 
   // Subtree counts of the next level
@@ -219,7 +234,9 @@ module heap_stage
                       | (is_replace & sift);
     assign out_kind  = op_kind;
     assign out_node  = 7'({op_node, update_right});
-    assign out_entry = (is_insert & insert_before_self) ? self_entry : op_entry;
+    assign out_entry      = op_entry;
+    assign out_swap_entry = self_entry;
+    assign out_swap       = is_insert & insert_before_self;
     assign out_empty = (insert_right ? right_count : left_count) == '0;
   end else begin : g_last
     assign out_valid = 1'b0;
@@ -227,6 +244,8 @@ module heap_stage
     assign out_kind  = '0;
     assign out_node  = '0;
     assign out_entry = '0;
+    assign out_swap_entry = '0;
+    assign out_swap  = 1'b0;
     assign out_empty = 1'b0;
   end
 

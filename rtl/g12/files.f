@@ -11,23 +11,23 @@
 ../init_sweep.sv
 ../ingress.sv
 ../classifier.sv
-../time_base.sv
+time_base.sv
 obt_slot.sv
 ../close_arbiter.sv
 open_batch_table.sv
-../heap_flop_level.sv
-../heap_sram_level.sv
-../heap_stage.sv
-../deadline_heap.sv
-../head_buffer.sv
-../batch_order.sv
+heap_flop_level.sv
+heap_sram_level.sv
+heap_stage.sv
+deadline_heap.sv
+head_buffer.sv
+batch_order.sv
 ../link_manager.sv
 ../store_bank.sv
 ../descriptor_store.sv
-../issue_unit.sv
+issue_unit.sv
 ../async_fifo.sv
 ../ring_node.sv
-../config_regs.sv
+config_regs.sv
 ../status_counters.sv
-../ring_unit.sv
-../dispatcher.sv
+ring_unit.sv
+dispatcher.sv

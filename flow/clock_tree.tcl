@@ -152,6 +152,11 @@ foreach cell [all_registers -clock ring_clk -cells] {
 }
 set ring_net [odb::dbNet_create $block scan_en_ring]
 set clk_net  [odb::dbNet_create $block scan_en_clk]
+# A level may give the clock gates' test enables a branch of their own,
+# since a gate is clocked ahead of its flops and so has the least time.
+if {$scan_gate_branch} {
+  set gate_net [odb::dbNet_create $block scan_en_gate]
+}
 set ring_count 0
 set sum_x 0
 set sum_y 0
@@ -164,6 +169,8 @@ foreach iterm $sinks {
     incr sum_x $x
     incr sum_y $y
     incr ring_count
+  } elseif {$scan_gate_branch && [string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $gate_net
   } else {
     $iterm connect $clk_net
   }
@@ -174,6 +181,9 @@ set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set roots [list \
   scan_en_clk_root  $clk_net  [$pin_box xMin] [[$block getCoreArea] yMin] \
   scan_en_ring_root $ring_net [expr {$sum_x / $ring_count}] [expr {$sum_y / $ring_count}]]
+if {$scan_gate_branch} {
+  lappend roots scan_en_gate_root $gate_net [$pin_box xMax] [[$block getCoreArea] yMin]
+}
 foreach {name net x y} $roots {
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_root_buffer] $name]
   $root setLocation $x $y
@@ -268,18 +278,18 @@ if {$scan_ring_leaf_flops > 0} {
   [$block findInst scan_en_ring_root] swapMaster [[ord::get_db] findMaster $scan_ring_root_buffer]
   set held [enable_tree ring $ring_net $ring_points $scan_ring_leaf_flops 32 $scan_leaf_buffer $scan_leaf_buffer]
 
-  # The enable's setup at an RVT scan flop is 61 ps on a falling edge at SS,
-  # 45 ps at LVT, so the ring flops go to LVT.
+  # The enable's setup of a scan flop on a falling edge at SS is 61 ps at
+  # SDFHx1 RVT, 45 ps at LVT and 33 ps at SDFHx4 LVT, so the ring flops take
+  # the level's scan flop cell.
   set swapped 0
   foreach point $ring_points {
-    set inst   [[lindex $point 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {[regsub {_R$} $master {_L} faster]} {
-      $inst swapMaster [[ord::get_db] findMaster $faster]
+    set inst [[lindex $point 0] getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $scan_ring_flop]
       incr swapped
     }
   }
-  puts "clock_tree: $swapped ring flops to LVT"
+  puts "clock_tree: $swapped ring flops to $scan_ring_flop"
   set_dont_touch [get_cells [concat scan_en_ring_root $held]]
   set_dont_touch [get_nets [concat scan_en_ring $held]]
 }
@@ -288,6 +298,13 @@ if {$scan_clk_leaf_flops > 0} {
   set built [enable_tree clk $clk_net [net_points $clk_net] $scan_clk_leaf_flops $scan_clk_branching \
     $scan_leaf_buffer $scan_node_buffer]
   set held [lsearch -all -inline -glob $built scan_en_clk_L0_*]
+  set_dont_touch [get_cells $held]
+  set_dont_touch [get_nets $held]
+}
+
+if {$scan_gate_branch} {
+  set built [enable_tree gate $gate_net [net_points $gate_net] 4 4 $scan_leaf_buffer $scan_node_buffer]
+  set held [lsearch -all -inline -glob $built scan_en_gate_L0_*]
   set_dont_touch [get_cells $held]
   set_dont_touch [get_nets $held]
 }

@@ -47,6 +47,13 @@ if {$legalize_before_repair} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# A level whose scan_en trees are planned at the clock tree stage keeps
+# scan_en out of placement repair, since its paths here run through the
+# synthesized buffers that the tree stage takes down. Sign-off times it.
+if {$scan_clk_leaf_flops > 0} {
+  set_false_path -from [get_ports scan_en]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -15,6 +15,35 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_stage 10_before $timing_corners
 
 # ----------------------------------------------------------------------------
+# Flops to LVT
+# ----------------------------------------------------------------------------
+
+# A level may move each RVT flop whose data, scan data or scan enable pin
+# is short of a margin at SS to its LVT twin, whose setup is 10 to 16 ps
+# shorter and whose layout is the same, so no wire changes.
+if {$eco_flop_lvt_margin ne ""} {
+  set swapped 0
+  foreach cell [all_registers -edge_triggered -cells] {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regsub {_R$} $master {_L} faster]} continue
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[regexp {/CLK$} [get_full_name $pin]]} continue
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < $eco_flop_lvt_margin} {
+      replace_cell $cell [get_lib_cells */$faster]
+      incr swapped
+    }
+  }
+  puts "eco: $swapped flops short of $eco_flop_lvt_margin ps moved to LVT"
+  report_stage 10_lvt $timing_corners
+}
+
+# ----------------------------------------------------------------------------
 # Repair, route and extract in rounds
 # ----------------------------------------------------------------------------
 

@@ -120,9 +120,11 @@ set scan_root_buffer   BUFx16f_ASAP7_75t_L
 set scan_ring_leaf_flops  0
 set scan_clk_leaf_flops   0
 set scan_clk_branching    8
+set scan_gate_branch      0
 set scan_leaf_buffer      BUFx12f_ASAP7_75t_L
 set scan_node_buffer      BUFx16f_ASAP7_75t_L
 set scan_ring_root_buffer BUFx16f_ASAP7_75t_L
+set scan_ring_flop        SDFHx1_ASAP7_75t_L
 set hold_margin        10
 
 # ----------------------------------------------------------------------------
@@ -142,6 +144,8 @@ set route_setup_margin 25
 set eco_rounds         3
 set eco_setup_margin   15
 set eco_hold_margin    5
+# Flops short of this setup margin (ps) go to LVT (empty: none, as in 1.x and 2.0)
+set eco_flop_lvt_margin {}
 set eco_route_seconds  900
 set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -16,12 +16,15 @@ set level_sdc          {eco/fanout.sdc}
 # period after the mean clk arrival, so at 833 ps its branch to the ring box
 # keeps about 120 ps for its wires, cells and the enable's setup. It gets a
 # root and leaves of its own, each leaf for at most 26 flops, in SLVT and
-# held from repair, and its flops go to LVT. Six leaves of up to 105 flops
-# and RVT flops took 110 ps to the pins and 84 ps of setup; inverters at
-# root and leaves loaded the root with 113 fF.
+# held from repair, and its flops become SDFHx4 LVT, whose enable setup on
+# a falling edge at SS is 33 ps against 45 ps at SDFHx1 LVT and 61 ps at
+# SDFHx1 RVT. Six leaves of up to 105 flops and RVT flops took 110 ps to
+# the pins and 84 ps of setup; inverters at root and leaves loaded the
+# root with 113 fF.
 set scan_ring_leaf_flops  26
 set scan_leaf_buffer      BUFx12f_ASAP7_75t_SL
 set scan_ring_root_buffer BUFx16f_ASAP7_75t_SL
+set scan_ring_flop        SDFHx4_ASAP7_75t_L
 
 # The clk branch of scan_en loses 38 ps of its budget at 833 ps too, and
 # repair's chains of up to 16 cells left 6,676 enables short by up to 29 ps
@@ -30,6 +33,19 @@ set scan_ring_root_buffer BUFx16f_ASAP7_75t_SL
 set scan_clk_leaf_flops   24
 set scan_clk_branching    4
 set scan_node_buffer      BUFx16f_ASAP7_75t_SL
+
+# The clock gates take the test enable with their clock 80 ps ahead of the
+# mean, and through the clk branch a gate beside the pin still met every
+# level of the tree (242 ps, 22.9 ps short). They get a branch of their own
+# from the pin, in groups of four.
+set scan_gate_branch      1
+
+# ----------------------------------------------------------------------------
+# Router's ECO stage
+# ----------------------------------------------------------------------------
+
+# Flops within 10 ps of their setup at SS go to LVT before the repair rounds.
+set eco_flop_lvt_margin   10
 
 # With leaves of up to 63 flops (the fanout limit) the tree reached the
 # registers after 290 to 314 ps at SS, against 256 to 277 ps in 2.0, which

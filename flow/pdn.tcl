@@ -25,6 +25,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+
+# Added M5 pairs of a level: centre of the first VSS strap (um), width,
+# pitch and count. pdngen counts the offset from the core's west edge.
+if {![info exists extra_m5_straps]} {
+  set extra_m5_straps {}
+}
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+foreach {x width pitch count} $extra_m5_straps {
+  add_pdn_stripe -grid core -layer M5 -width $width -spacing $m5_spacing -pitch $pitch \
+    -offset [expr {$x - $core_x}] -number_of_straps $count
+}
+
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 

@@ -22,7 +22,7 @@ G12_VARS       := RUN=$(G12_RUN) RTL_FILES=rtl/g12/files.f LEVEL_SETTINGS=$(G12_
 G12_SIGNOFF_THREADS := 4
 G12_SIGNOFF_FLAGS   ?=
 
-.PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-class-paths g12-overflow g12-test signoff-g12 g12-signoff-run \
+.PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-class-paths g12-ir-estimate g12-overflow g12-test signoff-g12 g12-signoff-run \
         g12-pins-table g12-check-pins g12-check-pins-cases
 
 g12-%:
@@ -82,6 +82,18 @@ g12-class-paths:
 	$(G12_TABLE_ENV) CLASS_DEF=$(G12_RUN)/flow/10_eco.def CLASS_TREE=1 CLASS_REPORT=$(G12_RUN)/reports/class_routed.txt \
 	  $(LAYOUT) flow/class_paths.tcl > $(G12_RUN)/logs/class_routed.log 2>&1
 	cat $(G12_RUN)/reports/class_placed.txt $(G12_RUN)/reports/class_routed.txt
+
+# Own drop estimate for planning the grid, not the sign-off's: the timer's
+# power at the grade's clock with the specification's macro power, fed at
+# 2.0's feed points, and a map of VDD
+G12_IR_DIR     := $(G12_RUN)/ir_estimate
+
+g12-ir-estimate: $(G12_RUN)/flow/10_eco.def
+	$(G12_TABLE_ENV) IR_DEF=$< IR_OUT=$(G12_IR_DIR) IR_LIMITS=signoff/$(G12_NAME).limits.toml \
+	  IR_SOURCES=signoff/power_sources_s64.toml $(LAYOUT) flow/ir_estimate.tcl > $(G12_RUN)/logs/ir_estimate.log 2>&1
+	python3 flow/ir_map.py --voltage $(G12_IR_DIR)/VDD_voltage.csv --net VDD --def $< $(S64_MACRO_LEFS) \
+	  --scale-mv 21 --out $(G12_IR_DIR)/VDD.png
+	cat $(G12_IR_DIR)/ir_estimate.txt
 
 # Overflow after repair of the global route, by place and unit
 g12-overflow: $(G12_RUN)/flow/8_global_route.def

@@ -66,10 +66,21 @@ set classes [list \
   issue_outputs            any [get_ports {iss_*}] \
   scan_reset_inputs        [get_ports {rst_n scan_in*}] any]
 
+# Placed, a level with planned scan_en trees times scan_en as its placement
+# stage does: not at all, since the tree stage builds its trees anew.
+set scan_en_untimed [expr {!$::env(CLASS_TREE) && $scan_clk_leaf_flops > 0}]
+if {$scan_en_untimed} {
+  set_false_path -from [get_ports scan_en]
+}
+
 set handle [open $::env(CLASS_REPORT) w]
 foreach {class from to} $classes {
   if {![llength $from] || ![llength $to]} {
     puts $handle [format "%-24s n/a, no such cells in this design" $class]
+    continue
+  }
+  if {$scan_en_untimed && [string match scan_en_* $class]} {
+    puts $handle [format "%-24s n/a, scan_en untimed before its trees are built" $class]
     continue
   }
   set arguments {}

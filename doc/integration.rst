@@ -1081,3 +1081,83 @@ on the design, as the derivative's sign-off reads it in both modes. The
 logic netlist leaves out the tap and fill cells by their masters' names,
 since they have no Liberty view. The views of 1.0 and 1.1 are built as
 they were issued, and their netlist still holds these cells.
+
+12 Speed grade at 1.2 GHz
+=========================
+
+12.1 Design
+-----------
+
+``dispatcher_s64_g12`` is the 64-slot derivative closed with ``clk`` at
+833 ps (specification, section 19). It replaces release 2.0 in the parent
+without other change: outline, signal pins, bump plan, feed points,
+ports, protocols, modes and function are those of 2.0, so section 11
+holds for the grade except where this section differs.
+``scripts/check_pins.py`` holds the grade's die, signal pins and feed
+points to 2.0's (``make g12-checks``).
+
+Units that the grade changes enter by its own file list, and none changes
+what is seen at a port in any cycle. The clock tree is built of SLVT
+buffers with leaves of at most 24 flops, so the insertion delay is
+shorter than 2.0's, and the ``ring_clk`` flops are SDFHx4 LVT (run record
+"R14 Grade at 1.2 GHz: trial of 2.0 at 833 ps and fixes at the causes").
+The grade's hand-off views are not built yet.
+
+12.2 Port budgets at both grades
+--------------------------------
+
+The budgets keep the share of the period that the specification gives,
+since the fetch unit and the engines run on the same clock at the same
+grade. A parent whose wires to the fetch unit or the engines do not
+shorten with the clock has less time at 1.2 GHz, so the wires and the far
+unit's logic must be checked against the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget outside the block
+     - 2.0, 909 ps
+     - Grade, 833 ps
+     - Share
+   * - Ingress inputs and ``sq_ready``
+     - 590 ps
+     - 542 ps
+     - 65%
+   * - Issue outputs and credit inputs
+     - 410 ps
+     - 376 ps
+     - 45.1%
+   * - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 454.5 ps
+     - 416.5 ps
+     - 50%
+   * - Ring port, ``ring_rst_n``, chain 16 (``ring_clk``)
+     - 2,500 ps
+     - 2,500 ps
+     - 50%
+   * - Crossings and asynchronous inputs, bound
+     - 909 ps
+     - 833 ps
+     - one period
+
+All budgets count from the mean ``clk`` or ``ring_clk`` arrival at the
+block's registers, as in section 5.
+
+12.3 Time base
+--------------
+
+The time base still ticks every 16 ``clk`` cycles, which is 13.33 ns at
+the grade against 14.54 ns at 1.1 GHz. A deadline budget programmed in
+ticks is therefore 8.3% shorter in time. A parent that keeps its budgets
+in ns must multiply each budget word by 1.2/1.1 when it moves a part to
+the grade.
+
+12.4 Power
+----------
+
+The block and the parent share 2% of static drop on each rail. Release
+2.0 took 1.94% on ``VDD`` at 1.1 GHz. The grade's block limit is 1.9% on
+each rail, so the parent keeps at least 0.1%. The drop of the grade is
+computed with the macro power of the specification at 1.2 GHz (3.28,
+2.19, 1.31 and 1.64 mW).

@@ -208,3 +208,30 @@ standard-cell area without taps and fill, in um2.
      - 89 (R13)
      - 0
      - 20,074
+   * - `r14 <r14_g12_trial_and_fixes.rst>`_
+     - a8bb835, 2.0's RTL at the 1.2 GHz grade's constraints (trial A)
+     - router's ECO stage
+     - -63.4
+     - -139,691
+     - +6.7
+     - 201
+     - 0
+     - 20,476
+   * - `r14 <r14_g12_trial_and_fixes.rst>`_
+     - 67b5258, grade's RTL, clock tree, scan enable trees, LVT flops
+     - router's ECO stage
+     - +4.2
+     - 0
+     - +9.7
+     - 35
+     - 0
+     - 22,402
+   * - `r15 <r15_g12_power_grid.rst>`_
+     - ac30123, trial A's layout with the grade's grid, own estimate
+     - drop estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

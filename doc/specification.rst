@@ -1841,3 +1841,63 @@ placed timing at SS, with scan flops, clock gates, OCV and uncertainty, is
 within 5% of the period (42 ps). The power grid inside the block is
 planned again where the drop lies, with the bump plan and feed points of
 2.0 kept.
+
+The trial failed placement at -73.2 ps and the router's ECO stage at
+-63.4 ps (run record "R14 Grade at 1.2 GHz: trial of 2.0 at 833 ps and
+fixes at the causes"). The kept layout of the grade placed at +37.5 ps
+and reached +4.2 ps at the router's ECO stage, with every path class
+positive there but ``scan_en`` into one heap stage flop, which the class
+report read at -0.6 ps on its own extraction.
+
+19.6 Units and settings of the grade
+------------------------------------
+
+The units that the grade replaces are listed below. Each keeps its
+module name, so that ``rtl/g12/files.f`` lists it in place of the shared
+file. None changes what is seen at a port in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Change
+   * - ``obt_slot``
+     - A flag per slot holds the compare of the next cycle's key with the
+       next arrival key. The slot holds its own close limit, loaded every
+       cycle with ``class_time`` plus the margin of its class (of the
+       arrival's class while not open). Deadline compares are tree
+       compares of the lower 23 bits.
+   * - ``open_batch_table``
+     - Passes the next close limit of each class to the slots in place of
+       the registered one. The free count selects between two sums formed
+       ahead of the match.
+   * - ``heap_stage``, ``deadline_heap``
+     - Tree compare of bit pairs. The inserted entry is compared with both
+       nodes of the pair before the pick. Both children's counts are
+       formed ahead of the compare, and a count is written a cycle after
+       its operation. The next stage registers both candidate entries and
+       picks its operand itself.
+   * - ``heap_flop_level``, ``heap_sram_level``
+     - The read address is picked by the insert read and loaded in every
+       cycle. Forwarding flags of the macro levels come from registered
+       copies of the read and write requests.
+   * - ``head_buffer``, ``batch_order``, ``issue_unit``
+     - The front entry's ready flag and one-hot algorithm and size are
+       registered ahead of the shift, and the close compare is made
+       before the pop shift. The issue unit picks by AND-OR.
+   * - ``config_regs``, ``ring_unit``, ``dispatcher``
+     - The engines of each algorithm and an empty flag are registered
+       beside the configuration.
+   * - ``time_base``
+     - The hold test reads bit 23 low and bit 22 or bits 21 to 1 all ones,
+       with no carry chain.
+
+The layout settings that differ from 2.0 (``flow/settings_g12.tcl``)
+are: clock tree leaves of at most 24 flops and SLVT tree buffers; planned
+``scan_en`` trees, with the ``ring_clk`` branch rooted on the pin's net
+and SDFHx4 LVT ring flops, the ``clk`` branch in leaves of 24 flops and a
+branch of its own for the clock gates; ``scan_en`` left out of placement
+repair; flops within 10 ps of setup moved to LVT in the router's ECO
+stage; and four added M5 strap pairs of 0.312 um over the strip east of
+the heap macros (run record "R15 Power grid of the 1.2 GHz grade").

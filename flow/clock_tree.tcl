@@ -236,7 +236,8 @@ proc enable_tree {branch net points leaf_size branching leaf_cell node_cell} {
       set y    [expr {$sum_y / [llength $group]}]
       set name scan_en_${branch}_L${level}_$index
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-      set out  [odb::dbNet_create $block $name]
+      # A net may not share its cell's name, which Verilog readers refuse.
+      set out  [odb::dbNet_create $block ${name}_net]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm Y] connect $out
@@ -291,7 +292,7 @@ if {$scan_ring_leaf_flops > 0} {
   }
   puts "clock_tree: $swapped ring flops to $scan_ring_flop"
   set_dont_touch [get_cells [concat scan_en_ring_root $held]]
-  set_dont_touch [get_nets [concat scan_en_ring $held]]
+  set_dont_touch [get_nets [concat scan_en_ring [lmap name $held {string cat $name _net}]]]
 }
 
 if {$scan_clk_leaf_flops > 0} {
@@ -299,14 +300,14 @@ if {$scan_clk_leaf_flops > 0} {
     $scan_leaf_buffer $scan_node_buffer]
   set held [lsearch -all -inline -glob $built scan_en_clk_L0_*]
   set_dont_touch [get_cells $held]
-  set_dont_touch [get_nets $held]
+  set_dont_touch [get_nets [lmap name $held {string cat $name _net}]]
 }
 
 if {$scan_gate_branch} {
   set built [enable_tree gate $gate_net [net_points $gate_net] 4 4 $scan_leaf_buffer $scan_node_buffer]
   set held [lsearch -all -inline -glob $built scan_en_gate_L0_*]
   set_dont_touch [get_cells $held]
-  set_dont_touch [get_nets $held]
+  set_dont_touch [get_nets [lmap name $held {string cat $name _net}]]
 }
 
 # ----------------------------------------------------------------------------

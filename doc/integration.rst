@@ -1160,4 +1160,8 @@ The block and the parent share 2% of static drop on each rail. Release
 2.0 took 1.94% on ``VDD`` at 1.1 GHz. The grade's block limit is 1.9% on
 each rail, so the parent keeps at least 0.1%. The drop of the grade is
 computed with the macro power of the specification at 1.2 GHz (3.28,
-2.19, 1.31 and 1.64 mW).
+2.19, 1.31 and 1.64 mW). The grade's first full pass read 1.90% (13.3 mV)
+on ``VDD`` at the rail of the class 3 level 7 heap macro and 1.44% on
+``VSS`` (run record "S09 First full pass of the 1.2 GHz grade", estimates
+since the macro views are typical only), so the parent keeps 0.10% on
+``VDD`` and 0.56% on ``VSS``.

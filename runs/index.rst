@@ -235,3 +235,12 @@ standard-cell area without taps and fill, in um2.
      - 
      - 
      - 
+   * - `s09 <s09_g12_first_full_pass.rst>`_
+     - 34babc0, empty checkout, the grade's whole sign-off at four threads
+     - sign-off, FAIL (slack, mutants)
+     - -7.1
+     - -2,504
+     - +9.7
+     - 35
+     - 0
+     - 22,424

@@ -142,6 +142,43 @@ their share but lost timing, and were not adopted (R13). Survivors 1 and
 32 are argued equivalent. The cover point of four queued appends runs
 only in the RTL builds of `tb/s64/run.sh`.
 
+## Speed grade at 1.2 GHz
+
+`dispatcher_s64_g12` is release 2.0 closed with `clk` at 833 ps for parts
+paired with DDR5-4800 memory: the same 64 slots, macros, ports, modes,
+function, outline, signal pins, bump plan and feed points, with port
+budgets at the same shares of the period, a block drop limit of 1.9% per
+rail and its own constraint files in `constraints/g12/`
+(doc/specification.rst, section 19; doc/integration.rst, section 12). Its
+RTL file list `rtl/g12/files.f` replaces the units that the grade changes,
+and its layout runs the derivative's stages with `flow/settings_g12.tcl`.
+The trial of 2.0 at 833 ps and the fixes at each path's cause are recorded
+in runs/r14_g12_trial_and_fixes.rst, the power grid in
+runs/r15_g12_power_grid.rst, and the first full pass S09 in
+runs/s09_g12_first_full_pass.rst. The grade is **not signed off**.
+
+<img src="doc/floorplan_g12.svg" alt="Placement of the 1.2 GHz grade by unit with macro outlines" width="400">
+
+The routed layout is in [doc/layout_g12.png](doc/layout_g12.png).
+
+| Target | Specification | Grade (S09, commit 34babc0) |
+|---|---|---|
+| Clock `clk`, hold | 833 ps at SS with 5% OCV; SS and FF | setup -7.1 ps (`scan_en` into store flops, 1,066 ends), hold +9.7 ps |
+| Scan shift mode | 100 MHz, 17 chains | setup +405.9 ps; every chain shifts (own script) |
+| Input hold at FF | 15 ps on every input port, both modes (own script) | 21.1 ps |
+| Port setup after the hold rounds | within 16.7 ps of the start (own script) | 32.4 ps lost (`scan_in[16]`, shift), missed |
+| Ingress, issue and credit budgets | 542 ps and 376 ps in and out | +10.1 ps in, +47.9 ps issue out, +114.8 ps credit in |
+| Throughput | at most 2.0 cycles per descriptor in and out | 2.0 and 2.0 |
+| Size | about 110,000 cells at 64 slots, at most 220,000 | 120,237 synthesized |
+| Outline | 318.33 x 238.68 um, pins and feed points of 2.0 | unchanged (own script) |
+| Static IR drop | at most 1.9% per rail | 1.90% VDD, 1.44% VSS (estimate) |
+| SLVT share | at most 28% of instances | 11.0% (own script) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (80%), missed; control 17 of 20 |
+| Power | recomputed from the workload | 306.8 mW at TT (estimate) |
+
+S09 gave SIGNOFF FAIL on `slack` and `mutants`, with every other check passing; its sign-off took 76 minutes with at most 23.0 GB in use. The grade's RTL is frozen at commit 34babc0: a later
+RTL change needs a reason from a report, a review or a failing test.
+
 ## Building and testing
 
 The project needs the machine's installed tools: the ASAP7 kit and
@@ -225,6 +262,29 @@ record. Open, and listed in the run records:
 
 The derivative `dispatcher_s64` is signed off by S08 (commit 3b4900d,
 empty checkout, SIGNOFF PASS, nothing pending) and released as 2.0
-(release run on commit 4914d65). Releases 1.0 and 1.1 rebuilt from an empty clone of commit 184bd77
-matched S06 byte for byte (R13, section 7). The figures of this README
-for the derivative come from S08 at commit 3b4900d.
+(release run on commit 4914d65). The figures of this README for the
+derivative come from S08 at commit 3b4900d. The 1.2 GHz grade changed
+shared flow scripts, each with a default that keeps the earlier levels as
+they were: releases 1.0, 1.1 and 2.0 rebuilt from an empty clone of
+commit 34babc0 gave S06's six MD5 sums and S08's final DEF
+(4e13a155a895903d9ff8ebec4cddb1f4) byte for byte.
+
+The 1.2 GHz grade `dispatcher_s64_g12` is not signed off. Its figures in
+this README come from S09 at commit 34babc0. Closed: the placement gate
+(+37.5 ps against -42 ps), the table loop, due compare, heap compares and
+issue paths of the trial (R14), the drop at 1.9% (1.90% on VDD, no
+margin), the pins and feed points of 2.0, the cell list and the bench at
+64 slots. Open, each a row of `signoff/pending`:
+
+- Setup in function mode misses by 7.1 ps on `scan_en` into `clk` flops
+  (1,066 ends), through the `clk` branch of its planned tree (S09).
+- The locked bench catches 24 of 30 mutants of the grade's RTL (at least
+  85% asked); four survivors lie in its new tree compares, which no bench
+  run drives with deadlines equal in their upper bits.
+- The router's ECO stage ends at -1.6 ps on the same paths.
+- The input hold buffer on `scan_in[16]` costs 34.8 ps of shift setup,
+  beyond the own bound of 16.7 ps; `scan_en` shows there as -7.1 ps.
+- Hand-off views, the sign-off of record and release 2.1 are not built.
+- Layout results move by 10 to 40 ps between runs of nearly equal input
+  (R14, section 8): a net rename alone moved the router's ECO stage from
+  +4.2 to -1.6 ps.

@@ -1847,7 +1847,12 @@ The trial failed placement at -73.2 ps and the router's ECO stage at
 fixes at the causes"). The kept layout of the grade placed at +37.5 ps
 and reached +4.2 ps at the router's ECO stage, with every path class
 positive there but ``scan_en`` into one heap stage flop, which the class
-report read at -0.6 ps on its own extraction.
+report read at -0.6 ps on its own extraction. The first full pass
+(run record "S09 First full pass of the 1.2 GHz grade", commit 34babc0)
+read -7.1 ps at sign-off on ``scan_en`` into ``clk`` flops, 1.90% of drop
+on ``VDD``, and 24 of 30 mutants caught. The grade's RTL is frozen at
+commit 34babc0, and a later RTL change needs a reason from a report, a
+review or a failing test.
 
 19.6 Units and settings of the grade
 ------------------------------------

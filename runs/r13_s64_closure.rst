@@ -367,3 +367,7 @@ databases.
   placed timing. 24 tracks remain there.
 * The trim of a lone hold buffer was not exercised on ``ring_rst_n`` of
   the kept layout, whose shortfall was larger than the trim cells cover.
+
+The routed table figures of this record counted no wire delay, since the
+extraction was not handed to the timer. R14, section 7, gives 2.0's
+figures with the wires.

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -102,8 +103,8 @@ def main():
     for (port, mode, corner), (direction, setup, hold) in sorted(after.items()):
         # The timer gives a port that reaches no timed end an infinite or
         # meaningless slack, so such a port must be listed, and a listed
-        # port must be untimed.
-        reached = abs(setup) != float("inf") and setup >= 0.0
+        # port must be untimed. A finite negative slack is a miss.
+        reached = math.isfinite(setup) and abs(setup) < 1.0e6
         if (port, mode) in untimed:
             if reached:
                 failures.append(f"{port} {mode} {corner}: listed as untimed, but timed "
@@ -114,8 +115,10 @@ def main():
             continue
         if direction == "in" and corner == "FF" and hold < args.hold:
             failures.append(f"{port} {mode} FF: hold {hold:.1f} ps, under {args.hold:.1f}")
-        if setup < 0.0 or hold < 0.0:
-            failures.append(f"{port} {mode} {corner}: setup {setup:.1f} ps, hold {hold:.1f} ps")
+        if setup < 0.0:
+            failures.append(f"{port} {mode} {corner}: negative setup {setup:.1f} ps")
+        if hold < 0.0:
+            failures.append(f"{port} {mode} {corner}: negative hold {hold:.1f} ps")
     for (port, mode), reason in sorted(untimed.items()):
         lines.append(f"not judged: {port} in mode {mode}: {reason}")
 

@@ -217,6 +217,12 @@ check-ports-cases:
 	  --report $(ECO_LOGS)/eco_ports_bad.txt > /dev/null; then \
 	  echo "check_ports passed tables with misses"; exit 1; fi
 	@grep -h '^FAIL' $(ECO_LOGS)/eco_ports_bad.txt
+	@if python3 eco/check_ports.py --before $(wildcard tests/cases/eco_ports/before_*.txt) \
+	  --after $(wildcard tests/cases/eco_ports_negative/after_*.txt) --untimed eco/untimed_ports.txt \
+	  --hold 15 --tolerance 18.2 --report $(ECO_LOGS)/eco_ports_negative.txt > /dev/null; then \
+	  echo "check_ports passed a negative setup and a port that reaches no timed end"; exit 1; fi
+	@grep -h 'negative setup -7.1 ps' $(ECO_LOGS)/eco_ports_negative.txt
+	@grep -h 'crd_return\[0\] func SS: reaches no timed end' $(ECO_LOGS)/eco_ports_negative.txt
 
 check-held-cases:
 	@mkdir -p $(ECO_LOGS)

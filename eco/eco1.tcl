@@ -72,6 +72,7 @@ proc trim_cell {iterm short} {
 }
 
 set hold_buffers 0
+set light_buffers 0
 set trimmed 0
 set touched_nets {}
 dict for {end short} $short_of {
@@ -99,14 +100,27 @@ dict for {end short} $short_of {
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set stages [expr {max(1, int(ceil($short / $hold_stage_ps)))}]
+  set cell   $hold_buffer_cell
+
+  # A small shortfall gets one faster cell, which covers it at less cost to
+  # the port's setup than a whole hold buffer.
+  foreach {light gain} $hold_light_cells {
+    if {$short <= $gain} {
+      set cell   $light
+      set stages 1
+      incr light_buffers
+      break
+    }
+  }
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [insert_buffer -buffer_cell $hold_buffer_cell -load_pins $pin -location $location \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
                   -buffer_name eco${round}_hold -net_name eco${round}_hold_net]
     incr hold_buffers
   }
   lappend touched_nets [[[sta::sta_to_db_pin $pin] getNet] getName]
 }
-puts "eco1: round $round, [dict size $short_of] input ends, $hold_buffers hold buffers, $trimmed hold buffers resized"
+puts "eco1: round $round, [dict size $short_of] input ends, $hold_buffers hold buffers ($light_buffers faster),\
+  $trimmed hold buffers resized"
 
 # ----------------------------------------------------------------------------
 # Fanout above the limit

@@ -19,6 +19,10 @@ set hold_stage_ps      12
 # extra hold at FF over hold_buffer_cell (none in release 1.1)
 set hold_trim_cells    {}
 
+# Faster cells for one hold buffer in front of an end with a small
+# shortfall, each with the shortfall at FF that it covers (none in 1.1)
+set hold_light_cells   {}
+
 # Fanout limit of eco/fanout.sdc, and the buffer for loads of a driver that
 # cannot be cloned
 set max_fanout         63

@@ -264,6 +264,80 @@ proc enable_tree {branch net points leaf_size branching leaf_cell node_cell} {
   return $held
 }
 
+# A level may build the clk and gate branches from the pin down instead.
+# Each cell above the leaves stands at the point of its group's box nearest
+# to its driver, so that no path turns back on its way from the pin. Built
+# from the leaves up, with each cell at its group's centre, the tree of S09
+# turned back by up to 60 um at each level.
+proc new_tree_cell {name master x y} {
+  global block spread_cells
+  lappend spread_cells $name
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out  [odb::dbNet_create $block ${name}_net]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $out
+  return $inst
+}
+
+proc spread_node {branch points from_x from_y branching} {
+  global spread_count scan_node_buffer
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x [expr {min(max($from_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($from_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  set children $points
+  if {[llength $points] > 2 * $branching} {
+    set limit    [expr {([llength $points] + $branching - 1) / $branching}]
+    set children [lmap group [split_groups $points $limit] {spread_node $branch $group $x $y $branching}]
+  }
+  set inst [new_tree_cell scan_en_${branch}_node_[incr spread_count] $scan_node_buffer $x $y]
+  set out  [[$inst findITerm Y] getNet]
+  foreach child $children {
+    [lindex $child 0] connect $out
+  }
+  return [list [$inst findITerm A] $x $y]
+}
+
+proc spread_tree {branch root points leaf_size branching leaf_cell} {
+  global spread_count
+  set spread_count 0
+  set leaves {}
+  set index 0
+  foreach group [split_groups $points $leaf_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set x    [expr {$sum_x / [llength $group]}]
+    set y    [expr {$sum_y / [llength $group]}]
+    set inst [new_tree_cell scan_en_${branch}_L0_$index $leaf_cell $x $y]
+    set out  [[$inst findITerm Y] getNet]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    lappend leaves [list [$inst findITerm A] $x $y]
+    incr index
+  }
+
+  # The root is the top cell: its children hang on its net.
+  lassign [$root getLocation] x y
+  set net [[$root findITerm Y] getNet]
+  set children $leaves
+  if {[llength $leaves] > $branching} {
+    set limit    [expr {([llength $leaves] + $branching - 1) / $branching}]
+    set children [lmap group [split_groups $leaves $limit] {spread_node $branch $group $x $y $branching}]
+  }
+  foreach child $children {
+    [lindex $child 0] connect $net
+  }
+  puts "clock_tree: scan_en $branch spread, $index leaves, $spread_count cells above them"
+}
+
 proc net_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -276,8 +350,45 @@ proc net_points {net} {
 
 if {$scan_ring_leaf_flops > 0} {
   set ring_points [net_points $ring_net]
-  [$block findInst scan_en_ring_root] swapMaster [[ord::get_db] findMaster $scan_ring_root_buffer]
-  set held [enable_tree ring $ring_net $ring_points $scan_ring_leaf_flops 32 $scan_leaf_buffer $scan_leaf_buffer]
+
+  # A level may split the ring flops between roots on the pin's net, each
+  # at the centre of its own flops.
+  set held {}
+  set held_roots {}
+  set held_nets {}
+  set limit [expr {([llength $ring_points] + $scan_ring_roots - 1) / $scan_ring_roots}]
+  set index 0
+  foreach group [split_groups $ring_points $limit] {
+    set suffix [expr {$index ? "_$index" : ""}]
+    if {$index} {
+      set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_ring_root_buffer] scan_en_ring_root$suffix]
+      set net  [odb::dbNet_create $block scan_en_ring$suffix]
+      $root setPlacementStatus PLACED
+      $scan_net setDoNotTouch 0
+      [$root findITerm A] connect $scan_net
+      $scan_net setDoNotTouch 1
+      [$root findITerm Y] connect $net
+      foreach point $group {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+      }
+    } else {
+      set root [$block findInst scan_en_ring_root]
+      set net  $ring_net
+      $root swapMaster [[ord::get_db] findMaster $scan_ring_root_buffer]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    $root setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    lappend held {*}[enable_tree ring$suffix $net $group $scan_ring_leaf_flops 32 $scan_leaf_buffer $scan_leaf_buffer]
+    lappend held_roots scan_en_ring_root$suffix
+    lappend held_nets scan_en_ring$suffix
+    incr index
+  }
 
   # The enable's setup of a scan flop on a falling edge at SS is 61 ps at
   # SDFHx1 RVT, 45 ps at LVT and 33 ps at SDFHx4 LVT, so the ring flops take
@@ -291,11 +402,23 @@ if {$scan_ring_leaf_flops > 0} {
     }
   }
   puts "clock_tree: $swapped ring flops to $scan_ring_flop"
-  set_dont_touch [get_cells [concat scan_en_ring_root $held]]
-  set_dont_touch [get_nets [concat scan_en_ring [lmap name $held {string cat $name _net}]]]
+  set_dont_touch [get_cells [concat $held_roots $held]]
+  set_dont_touch [get_nets [concat $held_nets [lmap name $held {string cat $name _net}]]]
 }
 
-if {$scan_clk_leaf_flops > 0} {
+if {$scan_tree_spread} {
+  # Repair may buffer and size the cells above the leaves.
+  set spread_cells {}
+  spread_tree clk [$block findInst scan_en_clk_root] [net_points $clk_net] $scan_clk_leaf_flops \
+    $scan_clk_branching $scan_leaf_buffer
+  if {$scan_gate_branch} {
+    spread_tree gate [$block findInst scan_en_gate_root] [net_points $gate_net] 4 $scan_clk_branching \
+      $scan_leaf_buffer
+  }
+  set held [lsearch -all -inline -glob $spread_cells scan_en_*_L0_*]
+  set_dont_touch [get_cells $held]
+  set_dont_touch [get_nets [lmap name $held {string cat $name _net}]]
+} elseif {$scan_clk_leaf_flops > 0} {
   set built [enable_tree clk $clk_net [net_points $clk_net] $scan_clk_leaf_flops $scan_clk_branching \
     $scan_leaf_buffer $scan_node_buffer]
   set held [lsearch -all -inline -glob $built scan_en_clk_L0_*]
@@ -303,7 +426,7 @@ if {$scan_clk_leaf_flops > 0} {
   set_dont_touch [get_nets [lmap name $held {string cat $name _net}]]
 }
 
-if {$scan_gate_branch} {
+if {$scan_gate_branch && !$scan_tree_spread} {
   set built [enable_tree gate $gate_net [net_points $gate_net] 4 4 $scan_leaf_buffer $scan_node_buffer]
   set held [lsearch -all -inline -glob $built scan_en_gate_L0_*]
   set_dont_touch [get_cells $held]

@@ -95,8 +95,8 @@ proc read_checkpoint {def {corners {}} {tree_built 0}} {
   # The ring branch also keeps its root on the pin's own net, ahead of the
   # clk branch and of any buffer that repair would put at the pin.
   if {[llength [get_cells -quiet scan_en_ring_L*]]} {
-    set_dont_touch [get_cells scan_en_ring_root]
-    set_dont_touch [get_nets {scan_en scan_en_ring}]
+    set_dont_touch [get_cells scan_en_ring_root*]
+    set_dont_touch [get_nets {scan_en scan_en_ring*}]
   }
 }
 

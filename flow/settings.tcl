@@ -115,8 +115,9 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set cts_setup_margin   30
 set scan_root_buffer   BUFx16f_ASAP7_75t_L
 # Planned trees of scan_en: flops under each leaf buffer of the ring_clk
-# and clk branches, buffers under each cell above the leaves, and the cells
-# (0: the branch is left to repair, as in releases 1.0 to 2.0)
+# and clk branches, buffers under each cell above the leaves, the cells and
+# the roots of the ring branch (0: the branch is left to repair, as in
+# releases 1.0 to 2.0)
 set scan_ring_leaf_flops  0
 set scan_clk_leaf_flops   0
 set scan_clk_branching    8
@@ -125,6 +126,9 @@ set scan_leaf_buffer      BUFx12f_ASAP7_75t_L
 set scan_node_buffer      BUFx16f_ASAP7_75t_L
 set scan_ring_root_buffer BUFx16f_ASAP7_75t_L
 set scan_ring_flop        SDFHx1_ASAP7_75t_L
+set scan_ring_roots       1
+# The clk and gate branches built from the pin down (0: from the leaves up)
+set scan_tree_spread      0
 set hold_margin        10
 
 # ----------------------------------------------------------------------------

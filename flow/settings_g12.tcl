@@ -38,6 +38,11 @@ set scan_leaf_buffer      BUFx12f_ASAP7_75t_SL
 set scan_ring_root_buffer BUFx16f_ASAP7_75t_SL
 set scan_ring_flop        SDFHx4_ASAP7_75t_L
 
+# One root for the 17 leaves took 44 ps and its leaves 45 ps, and the ring
+# branch met by 1.8 ps at sign-off (S09). Two roots, each amid its half of
+# the ring flops, halve the load of each.
+set scan_ring_roots       2
+
 # The clk branch of scan_en loses 38 ps of its budget at 833 ps too, and
 # repair's chains of up to 16 cells left 6,676 enables short by up to 29 ps
 # once the tree was SLVT. It gets a planned tree of SLVT buffers: leaves for
@@ -46,6 +51,15 @@ set scan_clk_leaf_flops   24
 set scan_clk_branching    4
 set scan_node_buffer      BUFx16f_ASAP7_75t_SL
 
+# Built from the leaves up, with each cell at its group's centre, that
+# tree turned back by up to 60 um at each level. It reached flops beside the
+# pin after 250 ps and store banks 300 um away after 294 ps, and missed by
+# 7.1 ps at sign-off (S09). Built from the pin down, each cell at the corner
+# of its group's box that faces its driver, the router's ECO stage read
+# +6.8 ps on this branch against -1.6 ps.
+set scan_tree_spread      1
+set scan_root_buffer      BUFx16f_ASAP7_75t_SL
+
 # The clock gates take the test enable with their clock 80 ps ahead of the
 # mean, and through the clk branch a gate beside the pin still met every
 # level of the tree (242 ps, 22.9 ps short). They get a branch of their own
@@ -53,11 +67,26 @@ set scan_node_buffer      BUFx16f_ASAP7_75t_SL
 set scan_gate_branch      1
 
 # ----------------------------------------------------------------------------
+# Input hold rounds
+# ----------------------------------------------------------------------------
+
+# An RVT BUFx2 gave scan_in[16] 14.5 ps of hold at FF for a shortfall of
+# 7.9 ps and took 35.3 ps of its shift setup at SS, twice the port check's
+# bound (S09). The SLVT BUFx2 is 12.5 ps at FF and 20.8 ps at SS into
+# 2.9 fF, against 16.7 and 31.6 ps for RVT, so a shortfall of up to 9 ps
+# gets it alone.
+set hold_light_cells      {BUFx2_ASAP7_75t_SL 9}
+
+# ----------------------------------------------------------------------------
 # Router's ECO stage
 # ----------------------------------------------------------------------------
 
-# Flops within 10 ps of their setup at SS go to LVT before the repair rounds.
-set eco_flop_lvt_margin   10
+# Flops within 20 ps of their setup at SS go to LVT before the repair
+# rounds. Sign-off read the scan_en paths of S09 5.5 ps below this stage,
+# and an LVT scan flop takes the enable with 41 ps of setup against 55 to
+# 61 ps at RVT. At 10 ps the stage read +11.2 ps with 299 flops moved, at
+# 20 ps +15.4 ps with 2,709.
+set eco_flop_lvt_margin   20
 
 # With leaves of up to 63 flops (the fanout limit) the tree reached the
 # registers after 290 to 314 ps at SS, against 256 to 277 ps in 2.0, which

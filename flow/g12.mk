@@ -22,7 +22,7 @@ G12_VARS       := RUN=$(G12_RUN) RTL_FILES=rtl/g12/files.f LEVEL_SETTINGS=$(G12_
 G12_SIGNOFF_THREADS := 4
 G12_SIGNOFF_FLAGS   ?=
 
-.PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-class-paths g12-ir-estimate g12-overflow g12-test signoff-g12 g12-signoff-run \
+.PHONY: g12-bench g12-layout g12-checks g12-checks-layout g12-checks-pins g12-table-paths g12-class-paths g12-ir-estimate g12-overflow g12-test signoff-g12 g12-signoff-run \
         g12-pins-table g12-check-pins g12-check-pins-cases
 
 g12-%:
@@ -137,8 +137,12 @@ g12-check-pins-cases:
 
 # Floorplan, cells, router figures, port targets, scan shift, reset and
 # equivalence of the synthesized and final netlists with the RTL
-g12-checks:
+g12-checks: g12-checks-layout g12-checks-pins
+
+g12-checks-layout:
 	$(MAKE) -j 3 $(G12_VARS) check-floorplan check-route eco1-checks equiv
+
+g12-checks-pins:
 	$(MAKE) g12-check-pins-cases g12-check-pins
 
 # CI: the bench at 64 slots, placement with its floorplan and early checks
@@ -150,15 +154,18 @@ g12-test: $(G12_DESIGN)
 	$(MAKE) $(G12_VARS) early
 
 # From an empty build folder of the grade to its whole sign-off, which runs
-# alone. A sampler beside it records the machine's memory in use (GB) every
-# five seconds.
+# alone. The own checks run to the end and the sign-off runs after them
+# even where one failed, so that one pass gives every result; the target
+# fails if either did. A sampler beside the sign-off records the machine's
+# memory in use (GB) every five seconds.
 G12_MEMORY     := $(G12_RUN)/logs/signoff_memory.txt
 
 signoff-g12:
 	rm -rf $(G12_RUN) $(BUILD)/verify_g12
 	$(MAKE) g12-bench g12-layout
-	$(MAKE) g12-checks
-	$(MAKE) g12-signoff-run
+	checks=0; $(MAKE) -k g12-checks || checks=1; \
+	$(MAKE) g12-signoff-run || exit 1; \
+	if [ $$checks -ne 0 ]; then echo "signoff-g12: an own check failed"; exit 1; fi
 
 # The sign-off alone, on what is built
 g12-signoff-run:

@@ -23,7 +23,7 @@ G12_SIGNOFF_THREADS := 4
 G12_SIGNOFF_FLAGS   ?=
 
 .PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-class-paths g12-ir-estimate g12-overflow g12-test signoff-g12 g12-signoff-run \
-        g12-pins-table g12-check-pins g12-check-pins-cases
+        g12-pins-table g12-check-pins g12-check-pins-cases g12-dropin g12-dropin-faults g12-dropin-long
 
 g12-%:
 	$(MAKE) $(G12_VARS) $*
@@ -132,6 +132,49 @@ g12-check-pins-cases:
 	@grep -h 'FAIL: VDD feed point' $(G12_RUN)/logs/feed_point_missing.log
 
 # ----------------------------------------------------------------------------
+# Drop-in tests against release 2.0
+# ----------------------------------------------------------------------------
+
+# 2.0 and the grade run side by side on the same seeded random inputs, the
+# open-batch tables alone and the whole block at its ports, and must agree
+# in every cycle. Each planted fault of the grade must make the test named
+# by its prefix report a difference, not a build error or an assertion.
+DROPIN_RUN        := tests/dropin/run.sh
+DROPIN_CYCLES     ?= 100000
+DROPIN_FAULTS     := $(basename $(notdir $(wildcard tests/cases/dropin/*.patch)))
+DROPIN_SEEDS      ?= 11 12 13 14
+DROPIN_LONG_TABLE ?= 4000000
+DROPIN_LONG_BLOCK ?= 3000000
+DROPIN_LONG_NOW   ?= 1000000
+
+g12-dropin:
+	$(DROPIN_RUN) table --cycles $(DROPIN_CYCLES)
+	$(DROPIN_RUN) block --cycles $(DROPIN_CYCLES)
+	$(MAKE) g12-dropin-faults
+
+g12-dropin-faults:
+	@test -n "$(DROPIN_FAULTS)" || { echo "no planted fault in tests/cases/dropin"; exit 1; }
+	@for fault in $(DROPIN_FAULTS); do \
+	  if $(DROPIN_RUN) $${fault%%_*} --cycles $(DROPIN_CYCLES) --fault tests/cases/dropin/$$fault.patch; then \
+	    echo "the $${fault%%_*} test passed with $$fault planted"; exit 1; \
+	  fi; \
+	  grep -q '^DROPIN FAIL' $(BUILD)/dropin/fault_$$fault/run_1_$(DROPIN_CYCLES).log \
+	    || { echo "$$fault was not reported as a difference"; exit 1; }; \
+	  echo "planted fault $$fault: caught"; \
+	done
+
+# For the record: four seeds of each test, four at a time, and the block
+# with writes of now in traffic, which the interface does not allow but
+# which alone reaches the class time stop
+g12-dropin-long:
+	$(DROPIN_RUN) table --cycles 1000
+	printf '%s\n' $(DROPIN_SEEDS) | xargs -P 4 -I SEED $(DROPIN_RUN) table --no-build --cycles $(DROPIN_LONG_TABLE) --seed SEED
+	$(DROPIN_RUN) block --cycles 1000
+	printf '%s\n' $(DROPIN_SEEDS) | xargs -P 4 -I SEED $(DROPIN_RUN) block --no-build --cycles $(DROPIN_LONG_BLOCK) --seed SEED
+	printf '%s\n' $(DROPIN_SEEDS) | xargs -P 4 -I SEED $(DROPIN_RUN) block --no-build --cycles $(DROPIN_LONG_NOW) --seed SEED \
+	  --plusarg now_in_traffic
+
+# ----------------------------------------------------------------------------
 # Own checks and sign-off
 # ----------------------------------------------------------------------------
 
@@ -141,9 +184,11 @@ g12-checks:
 	$(MAKE) -j 3 $(G12_VARS) check-floorplan check-route eco1-checks equiv
 	$(MAKE) g12-check-pins-cases g12-check-pins
 
-# CI: the bench at 64 slots, placement with its floorplan and early checks
+# CI: the bench at 64 slots, the drop-in tests, placement with its
+# floorplan and early checks
 g12-test: $(G12_DESIGN)
 	signoff run $(G12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_g12
+	$(MAKE) g12-dropin
 	$(MAKE) g12-check-pins-cases
 	$(MAKE) $(G12_VARS) place
 	$(MAKE) $(G12_VARS) check-floorplan

@@ -590,11 +590,26 @@ module block_lockstep_tb;
   // Length and summary
   // ==========================================================================
 
-  // Reach of the class time stop, read inside 2.0 for the summary only
+  // Reach inside 2.0, read for the summary only
   longint unsigned stopped_cycles = 0;
+  longint unsigned evictions      = 0;
+  int              fewest_free    = 64;
+  int              deepest_heap   = 0;
+  int              heap_count[CLASSES];
 
-  always @(posedge clk)
+  for (genvar c = 0; c < CLASSES; c++) begin : g_heap_count
+    assign heap_count[c] = int'(level_r20.u_batch_order.g_class[c].heap_count);
+  end
+
+  always @(posedge clk) begin
     stopped_cycles += longint'(|level_r20.u_time_base.hold);
+    evictions      += longint'(level_r20.ev_closed_evicted);
+    if (rst_n && int'(level_r20.u_open_batch_table.free_count) < fewest_free)
+      fewest_free = int'(level_r20.u_open_batch_table.free_count);
+    for (int c = 0; c < CLASSES; c++)
+      if (heap_count[c] > deepest_heap)
+        deepest_heap = heap_count[c];
+  end
 
   initial begin
     wait (cycle == cycles);
@@ -605,6 +620,8 @@ module block_lockstep_tb;
              frames_sent, clk_resets, ring_resets, credit_stalls);
     $display("block: %0d quiet windows, %0d drained, %0d writes of now taken, %0d cycles with a class time stopped",
              quiet_windows, quiet_drains, now_writes, stopped_cycles);
+    $display("block: %0d evictions, %0d free slots at fewest, %0d batches in one heap at most",
+             evictions, fewest_free, deepest_heap);
     $display("DROPIN PASS block: %0d cycles compared, seed %0d", cycle, seed);
     $finish;
   end

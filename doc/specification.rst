@@ -1906,3 +1906,107 @@ branch of its own for the clock gates; ``scan_en`` left out of placement
 repair; flops within 10 ps of setup moved to LVT in the router's ECO
 stage; and four added M5 strap pairs of 0.312 um over the strip east of
 the heap macros (run record "R15 Power grid of the 1.2 GHz grade").
+
+19.7 Drop-in tests
+------------------
+
+Two lockstep tests hold the grade to the function of release 2.0. Each
+builds 2.0 from ``rtl/s64/files.f`` with a suffix on every module name, so
+that both levels elaborate in one simulation, and the grade from
+``rtl/g12/files.f``. Both copies get the same seeded random inputs, and the
+first difference stops the run with its cycle and port. The tests
+(``tests/dropin/``) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Test
+     - Inputs
+     - Compared after every edge
+   * - Open-batch table at 64 slots
+     - Arrivals back to back and sparse, over 4 or 16 keys or a new key
+       each, held or changed while refused. Close grants held back.
+       ``class_time`` stepping and jumping, margins and ``max_batch``
+       changed. Resets of 1 to 4 cycles with the arrival held across
+       their end.
+     - Every output, each slot's match and due flag, the free count
+   * - Whole block
+     - Ingress beats back to back, one in 200 breaking the framing. Frames
+       to every register and to unmapped addresses on a ``ring_clk`` of
+       185 to 217 MHz, responses taken at random. Credits returned at each
+       engine's own rate, with stalls of up to 3,000 cycles. ``rst_n`` and
+       ``ring_rst_n`` at any phase in traffic, with a beat and a frame
+       offered across their end. ``now`` written every 40,000 cycles once
+       ``max_batch`` of 1 has drained the block.
+     - Every output port on both clocks, in reset too, whether or not its
+       valid is high
+
+A run passes only when it has compared its full count of cycles.
+``make g12-dropin`` runs 100,000 cycles of each test at seed 1 and then
+the test of each planted fault of ``tests/cases/dropin/``, which must end
+on a difference. It is part of the grade's CI and took 180 s and 208 s in
+two runs from an empty build folder, most of it in the six builds. ``make g12-dropin-long`` runs
+four seeds of each test, four at a time. Its figures at commit 67eb79f
+are given below (Verilator 5.046, one thread a run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Run
+     - Seeds
+     - Cycles each
+     - Time each (s)
+     - Differences
+   * - Open-batch table
+     - 11 to 14
+     - 4,000,000
+     - 96 to 104
+     - 0
+   * - Whole block
+     - 11 to 14
+     - 3,000,000
+     - 211 to 242
+     - 0
+   * - Whole block, ``now`` written in traffic
+     - 11 to 14
+     - 1,000,000
+     - 65 to 71
+     - 0
+
+The table runs accepted 8.3 million arrivals with 53,227 evictions and 550
+resets. The block runs accepted 4.2 million descriptors through 340
+``rst_n`` and 304 ``ring_rst_n`` pulses and 277 writes of ``now``. Inside
+2.0 they filled every slot, held 252 batches in one heap (every record
+then in use) and evicted 619,646 batches. Each planted fault was reported
+as a difference, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault
+     - Planted in the grade
+     - First difference, seed 1
+   * - ``table_key_flag``
+     - ``obt_slot``: key flag loaded as equal at every load
+     - Table, cycle 26, slot match
+   * - ``table_limit_class``
+     - ``obt_slot``: close limit of a slot not open taken from its old key
+     - Table, cycle 3, due flag
+   * - ``block_default_engine``
+     - ``config_regs``: an empty mask's engine blind to a default engine
+       written in the same cycle
+     - Block, cycle 18,903, ``iss_valid``
+   * - ``block_heap_bit0``
+     - ``heap_stage``: deadline compare blind to bit 0
+     - Block, cycle 2,491, ``iss_deadline``
+
+The class time stop of section 6.1 needs a class held back for 2^22
+ticks, which a run of this length reaches only when ``now`` is written
+while descriptors are held. The interface does not allow that write, and
+2.0's own head buffer assertion failed after it in a trial at seed 5, so
+the third run keeps the RTL's assertions off and shows only that both
+levels agree there too. It held a class time in 313,559 cycles. Scan shift is not driven, and the
+two-state simulation does not compare unknown values.

@@ -185,7 +185,8 @@ views-compare: $(RUN)/reports/views_compare_slow.txt $(RUN)/reports/views_compar
 $(RUN)/reports/views_arrival_%.txt: $(VIEWS_DIR)/$(DESIGN)_slow.lib flow/views_compare.tcl
 	$(VIEW_ENV) STEP=arrival CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(LOGS)/14_views_arrival_$*.log 2>&1
 
-$(RUN)/reports/views_compare_%.txt: $(RUN)/reports/views_arrival_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib
+$(RUN)/reports/views_compare_%.txt: $(RUN)/reports/views_arrival_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib \
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	$(VIEW_ENV) STEP=model CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(LOGS)/14_views_compare_$*.log 2>&1
 	grep '^views_compare' $(LOGS)/14_views_compare_$*.log > $@
 

@@ -140,7 +140,8 @@ $(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_slow.lib $(SDC_DIR)/%.sdc $
 $(ECO_REPORTS)/views_arrival_%.txt: $(ECO_VIEWS)/$(DESIGN)_slow.lib flow/views_compare.tcl
 	$(ECO_VIEW_ENV) STEP=arrival CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(ECO_LOGS)/14_views_arrival_$*.log 2>&1
 
-$(ECO_REPORTS)/views_compare_%.txt: $(ECO_REPORTS)/views_arrival_%.txt $(ECO_VIEWS)/$(DESIGN)_%.lib
+$(ECO_REPORTS)/views_compare_%.txt: $(ECO_REPORTS)/views_arrival_%.txt $(ECO_VIEWS)/$(DESIGN)_%.lib \
+  $(ECO_VIEWS)/$(DESIGN)_func.sdc
 	$(ECO_VIEW_ENV) STEP=model CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(ECO_LOGS)/14_views_compare_$*.log 2>&1
 	grep '^views_compare' $(ECO_LOGS)/14_views_compare_$*.log > $@
 

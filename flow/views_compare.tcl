@@ -84,37 +84,89 @@ close $handle
 set arrival [dict get $mean clk]
 set ring_arrival [dict get $mean ring_clk]
 
-create_clock -name clk      -period 909  [get_ports clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+# Periods, uncertainties and budgets come from the function mode's view
+# constraints, which hold every port's delays resolved. A child
+# interpreter records them and passes over every other command.
+set reader [interp create -safe]
+interp eval $reader {proc unknown {args} {}}
+foreach command {get_ports get_clocks get_pins} {
+  interp alias $reader $command {} lindex
+}
+set clocks  {}
+set budgets {}
+proc option_of {words name} {
+  lindex $words [lsearch -exact $words $name]+1
+}
+proc record_clock {args} {
+  global clocks
+  dict set clocks [option_of $args -name] period [option_of $args -period]
+}
+proc record_uncertainty {args} {
+  global clocks
+  foreach side {setup hold} {
+    if {"-$side" in $args} {
+      dict set clocks [lindex $args end] $side [option_of $args -$side]
+    }
+  }
+}
+proc record_delay {side value args} {
+  global budgets
+  set limits {}
+  foreach limit {max min} {
+    if {"-$limit" in $args} {
+      lappend limits $limit
+    }
+  }
+  if {![llength $limits]} {
+    set limits {max min}
+  }
+  foreach port [lindex $args end] {
+    foreach limit $limits {
+      dict set budgets $port [list $side [option_of $args -clock]] $limit $value
+    }
+  }
+}
+interp alias $reader create_clock          {} record_clock
+interp alias $reader set_clock_uncertainty {} record_uncertainty
+interp alias $reader set_input_delay       {} record_delay in
+interp alias $reader set_output_delay      {} record_delay out
+set handle [open $views_dir/${top}_func.sdc]
+interp eval $reader [read $handle]
+close $handle
+interp delete $reader
+if {![dict size $clocks] || ![dict size $budgets]} {
+  error "views_compare: no clock or port budget in ${top}_func.sdc"
+}
+
+dict for {clock figures} $clocks {
+  create_clock -name $clock -period [dict get $figures period] [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 27  [get_clocks clk]
-set_clock_uncertainty -hold  8   [get_clocks clk]
-set_clock_uncertainty -setup 150 [get_clocks ring_clk]
-set_clock_uncertainty -hold  8   [get_clocks ring_clk]
+dict for {clock figures} $clocks {
+  set_clock_uncertainty -setup [dict get $figures setup] [get_clocks $clock]
+  set_clock_uncertainty -hold  [dict get $figures hold]  [get_clocks $clock]
+}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
-proc budget {clock side max ports} {
-  upvar arrival arrival ring_arrival ring_arrival
-  set at [expr {$clock eq "clk" ? $arrival : $ring_arrival}]
-  if {$side eq "in"} {
-    set_input_delay -clock $clock -max [expr {$at + $max}] $ports
-    set_input_delay -clock $clock -min $at $ports
-  } else {
-    set_output_delay -clock $clock -max [expr {$max - $at}] $ports
-    set_output_delay -clock $clock -min [expr {-$at}] $ports
+# Ports of one clock and budget share one constraint.
+set groups {}
+dict for {port sides} $budgets {
+  dict for {key limits} $sides {
+    dict lappend groups [concat $key [dict get $limits max] [dict get $limits min]] $port
   }
 }
-budget clk in  590 [get_ports {sq_valid sq_data[*] sq_last}]
-budget clk out 590 [get_ports sq_ready]
-budget clk in  410 [get_ports {crd_return[*]}]
-budget clk out 410 [get_ports {iss_valid iss_engine[*] iss_data[*] iss_beat iss_batch_end iss_class[*] iss_deadline[*]}]
-budget ring_clk in  2500 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
-budget ring_clk out 2500 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
-budget clk in  454.5 [get_ports {rst_n scan_en scan_in[*]}]
-budget clk out 454.5 [get_ports {scan_out[*]}]
-budget ring_clk in  2500 [get_ports {ring_rst_n scan_in[16]}]
-budget ring_clk out 2500 [get_ports {scan_out[16]}]
+dict for {key ports} $groups {
+  lassign $key side clock max min
+  set at [expr {$clock eq "clk" ? $arrival : $ring_arrival}]
+  if {$side eq "in"} {
+    set_input_delay -clock $clock -max [expr {$at + $max}] [get_ports $ports]
+    set_input_delay -clock $clock -min [expr {$at + $min}] [get_ports $ports]
+  } else {
+    set_output_delay -clock $clock -max [expr {$max - $at}] [get_ports $ports]
+    set_output_delay -clock $clock -min [expr {$min - $at}] [get_ports $ports]
+  }
+}
 
 # Setup at the slow corner, hold at the fast one, a line a port in ps.
 # An input that the model has no arc from drives no logic.

@@ -154,8 +154,11 @@ VIEW_FILES     := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.
                   $(DESIGN).v $(DESIGN)_physical.v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 # A level whose views drop tap and fill cells by master (flow/views.tcl)
 PHYSICAL_BY_MASTER ?=
+# A level whose views take sign-off's extraction, this SPEF, in place of
+# the router's own
+VIEW_PARASITICS ?=
 VIEW_ENV        = $(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(THREADS) \
-                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1)
+                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1) $(if $(VIEW_PARASITICS),VIEW_PARASITICS=$(VIEW_PARASITICS))
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
@@ -163,7 +166,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FINAL_GDS) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FINAL_GDS) flow/views.tcl $(VIEW_PARASITICS)
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) VIEW=slow $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_slow.log 2>&1
 

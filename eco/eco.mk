@@ -113,7 +113,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds_merge.py
 	  -r flow/gds_merge.py > $(ECO_LOGS)/12_gds.log 2>&1
 
 ECO_VIEW_ENV    = $(ECO_ENV) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) VIEW_THREADS=$(THREADS) \
-                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1)
+                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1) $(if $(VIEW_PARASITICS),VIEW_PARASITICS=$(VIEW_PARASITICS))
 
 eco1-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES)) $(ECO_REPORTS)/views_compare_slow.txt \
             $(ECO_REPORTS)/views_compare_fast.txt $(ECO_PICTURE) $(ECO_PLAN_PIC)
@@ -122,7 +122,7 @@ $(ECO_VIEWS)/$(DESIGN).gds: $(ECO_FINAL_GDS)
 	@mkdir -p $(ECO_VIEWS)
 	cp $< $@
 
-$(ECO_VIEWS)/$(DESIGN)_slow.lib: $(ECO_FINAL_GDS) flow/views.tcl
+$(ECO_VIEWS)/$(DESIGN)_slow.lib: $(ECO_FINAL_GDS) flow/views.tcl $(VIEW_PARASITICS)
 	@mkdir -p $(ECO_VIEWS)
 	$(ECO_VIEW_ENV) VIEW=slow $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/13_views_slow.log 2>&1
 

@@ -16,13 +16,13 @@ G12_VARS       := RUN=$(G12_RUN) RTL_FILES=rtl/g12/files.f LEVEL_SETTINGS=$(G12_
                   SIGNOFF_CONFIG=$(G12_CONFIG) FROZEN_DIE="318.33 238.68" EQUIV_DIR=$(BUILD)/verify_g12 \
                   ECO_RUN=$(G12_HOLD) ECO_VERIFY=$(BUILD)/verify_g12 PORT_TOLERANCE=16.7 \
                   ECO_PICTURE=$(BUILD)/$(G12_NAME)_layout.png ECO_PLAN_PIC=$(BUILD)/$(G12_NAME)_floorplan.svg \
-                  PHYSICAL_BY_MASTER=1
+                  PHYSICAL_BY_MASTER=1 VIEW_PARASITICS=$(G12_HOLD)/reports/final.spef
 
 # The sign-off of 110,000 cells runs alone, at four threads at most.
 G12_SIGNOFF_THREADS := 4
 G12_SIGNOFF_FLAGS   ?=
 
-.PHONY: g12-bench g12-layout g12-checks g12-table-paths g12-class-paths g12-ir-estimate g12-overflow g12-test signoff-g12 g12-signoff-run \
+.PHONY: g12-bench g12-layout g12-views g12-checks g12-table-paths g12-class-paths g12-ir-estimate g12-overflow g12-test signoff-g12 g12-signoff-run \
         g12-pins-table g12-check-pins g12-check-pins-cases
 
 g12-%:
@@ -99,6 +99,19 @@ g12-ir-estimate: $(G12_RUN)/flow/10_eco.def
 g12-overflow: $(G12_RUN)/flow/8_global_route.def
 	python3 flow/overflow_causes.py --report $(G12_RUN)/reports/8_congestion.rpt \
 	  --def $(G12_RUN)/flow/8_global_route.def $(S64_MACRO_LEFS) --out $(G12_RUN)/reports/8_overflow_causes.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views of 2.0 from the grade's port hold database and constraints, and
+# the models' port timing in a parent wrapper set against the layout's
+G12_VIEWS      := $(addprefix $(G12_HOLD)/views/,$(VIEW_FILES)) \
+                  $(foreach corner,slow fast,$(G12_HOLD)/reports/views_compare_$(corner).txt) \
+                  $(G12_HOLD)/reports/views_against_layout.txt
+
+g12-views:
+	$(MAKE) $(G12_VARS) $(G12_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Pins and feed points of release 2.0

@@ -54,9 +54,17 @@ proc set_driving_cell {args} {}
 read_checkpoint $def $view_corners 1
 
 # The kit has one set of extraction rules, so both sessions write the same
-# SPEF, which the timer then reads.
-extract_parasitics -ext_model_file $rules
-write_spef $views_dir/$top.spef
+# SPEF, which the timer then reads. A level that names VIEW_PARASITICS
+# takes sign-off's extraction instead. The router's own extraction, which
+# the released levels were issued with, splits capacitance between ground
+# and coupling differently, and on a few long nets of weak drivers it
+# reads up to a sixth less load than sign-off.
+if {[info exists ::env(VIEW_PARASITICS)]} {
+  file copy -force $::env(VIEW_PARASITICS) $views_dir/$top.spef
+} else {
+  extract_parasitics -ext_model_file $rules
+  write_spef $views_dir/$top.spef
+}
 read_spef $views_dir/$top.spef
 
 write_timing_model -corner $corner -library_name ${top}_$corner $views_dir/${top}_$corner.lib

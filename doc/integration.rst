@@ -935,13 +935,13 @@ at FF in S08.
 11.5 Port timing of the views
 -----------------------------
 
-The port budgets of section 6 apply unchanged. ``make s64-views`` times the
-slow and fast models in the wrapper of section 10 and sets each port's
-slack against the same port's slack on the final layout, timed as
-sign-off times it (the port tables that the port check reads, function
-mode). The results are listed below by interface, setup at SS and hold at FF, in
-ps (S08). The difference is model minus layout, positive where
-the model is more optimistic.
+The port budgets of section 6 apply unchanged. ``make s64-views`` times
+the slow and fast models in the wrapper of section 10 and sets each port's
+slack against the same port's slack on the final layout, timed as sign-off
+times it (the port tables that the port check reads, function mode). The
+results are listed below by interface, setup at SS and hold at FF, in ps
+(S08). The difference is model minus layout, positive where the model is
+more optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -1006,20 +1006,69 @@ The inputs read better in the wrapper than on the layout, by about the
 same medians as in 1.1 and for the cause given in section 10. One input
 lies outside the rule of section 10. The model of ``sq_data[12]`` reads
 37.3 ps more setup than the layout (+73.8 against +36.5 ps), 5.3 ps beyond
-the 32 ps that the rule keeps. On the layout its path runs from a
-repair buffer (``BUFx2``) over 17.7 fF of wire to a hold buffer that the
-flow's own hold repair placed near the port flop, with a 149 ps edge at
-that buffer. The cause of the model's reading was not traced further. The next ingress input differs by
-24.0 ps. Until the cause is known, a parent that does not
-derate its clock tree should keep 38 ps of setup on the ingress inputs
-against the derivative's models, and 32 ps on the other inputs. The hold
-rule of 20 ps holds, since no input differs by more than 17.7 ps, and
-with the minimum delay of 0 the fast model shows at least 26.7 ps of hold
-at every input (``ring_in_data[60]``). The most pessimistic port is
-``ring_out_ready``, whose model reads 19.6 ps less setup than the layout,
-with over 1.6 ns left on both. ``ring_in_data[62]`` has no arc, as in 1.1.
-No port arc starts or ends at a macro, so these figures are not
-estimates.
+the 32 ps that the rule keeps.
+
+The excess comes from the parasitics that the models were written from.
+The views of 1.0 to 2.0 take the router's own extraction, while sign-off
+and the port tables extract with OpenROAD from the same rules. The
+router's extraction puts more of each net's capacitance to ground and less
+into coupling, which the timer counts as load to ground as well. On most
+nets it reads more load than sign-off (1.16 times at the median on the
+layout of S08), but on 481 of 139,909 nets it reads less, and on 14 of
+them less than 0.85 times.
+
+``sq_data[12]`` runs over 1.06 kohm of wire from its pin to a repair
+buffer (``BUFx2``), which drives 17.7 fF of wire to a hold buffer near the
+port flop. On that second net (``net12281``) the router's extraction finds
+no coupling capacitance, where sign-off finds 2.53 fF. The path is listed
+below at SS, timed as sign-off times it, once on each extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Router's extraction (views)
+     - Sign-off's extraction
+   * - Load of the repair buffer
+     - 14.8 fF
+     - 17.7 fF
+   * - Edge at the hold buffer
+     - 124 ps
+     - 149 ps
+   * - Pin to port flop
+     - 146.8 ps
+     - 164.4 ps
+   * - Setup slack of ``sq_data[12]``
+     - +53.6 ps
+     - +36.5 ps
+   * - Slow model of 2.0 less this slack
+     - +20.3 ps
+     - +37.3 ps
+
+The extraction thus accounts for 17.1 ps, and the remaining +20.3 ps is
+about the offset that every input shares (median +18.5 ps). The next
+ingress inputs by difference, ``sq_data[70]``, ``sq_data[72]`` and
+``sq_data[216]`` (+24.0, +23.6 and +22.4 ps), drive pin nets that the
+router's extraction reads at 0.80, 0.77 and 0.82 times sign-off's load.
+``flow/spef_compare.py`` lists such nets from the two SPEF files of a
+layout.
+
+Release 2.0 is issued with these views, and they stay as built. A parent
+that does not derate its clock tree keeps 38 ps of setup on the ingress
+inputs against the derivative's models, which covers ``sq_data[12]``, and
+32 ps on the other inputs. The hold rule of 20 ps holds, since no input
+differs by more than 17.7 ps, and with the minimum delay of 0 the fast
+model shows at least 26.7 ps of hold at every input
+(``ring_in_data[60]``). Models of the layout of S08 written from
+sign-off's extraction, as the grade's are (section 12.6), read
+``sq_data[12]`` 19.4 ps better than the layout, the ingress inputs 16.2 to
+20.4 ps better, and no input more than 21.0 ps better at setup or 18.7 ps
+at hold. They were built to check the cause and are not issued. The most
+pessimistic port is ``ring_out_ready``, whose model reads 19.6 ps less
+setup than the layout, with over 1.6 ns left on both. ``ring_in_data[62]``
+has no arc, as in 1.1. No port arc starts or ends at a macro, so these
+figures are not estimates.
 
 11.6 Hand-off views
 -------------------
@@ -1101,7 +1150,12 @@ what is seen at a port in any cycle. The clock tree is built of SLVT
 buffers with leaves of at most 24 flops, so the insertion delay is
 shorter than 2.0's, and the ``ring_clk`` flops are SDFHx4 LVT (run record
 "R14 Grade at 1.2 GHz: trial of 2.0 at 833 ps and fixes at the causes").
-The grade's hand-off views are not built yet.
+``make g12-views`` builds the grade's hand-off views (section 12.7).
+
+The figures of this section that rest on the grade's layout come from its
+first full pass (run record "S09 First full pass of the 1.2 GHz grade",
+commit 34babc0) and from the views that ``make g12-views`` wrote from that
+layout. The grade's layout of record will renew them.
 
 12.2 Port budgets at both grades
 --------------------------------
@@ -1153,15 +1207,303 @@ ticks is therefore 8.3% shorter in time. A parent that keeps its budgets
 in ns must multiply each budget word by 1.2/1.1 when it moves a part to
 the grade.
 
-12.4 Power
-----------
+12.4 Power and feed points
+--------------------------
 
-The block and the parent share 2% of static drop on each rail. Release
-2.0 took 1.94% on ``VDD`` at 1.1 GHz. The grade's block limit is 1.9% on
-each rail, so the parent keeps at least 0.1%. The drop of the grade is
-computed with the macro power of the specification at 1.2 GHz (3.28,
-2.19, 1.31 and 1.64 mW). The grade's first full pass read 1.90% (13.3 mV)
-on ``VDD`` at the rail of the class 3 level 7 heap macro and 1.44% on
-``VSS`` (run record "S09 First full pass of the 1.2 GHz grade", estimates
-since the macro views are typical only), so the parent keeps 0.10% on
-``VDD`` and 0.56% on ``VSS``.
+The grade keeps the bump plan and feed points of 2.0 (section 11.3).
+``make g12-layout`` writes the feed points from the grade's final DEF into
+``signoff/power_sources_g12.toml``, and ``make g12-checks`` holds them to
+2.0's 312 points on ``VDD`` and 328 on ``VSS``. The bumps must land on
+these places at either grade.
+
+The block and the parent share 2% of static drop on each rail. The grade's
+block limit is 1.9% on each rail, so the parent keeps at least 0.1%. The
+drop of the grade is computed with the macro power of the specification
+at 1.2 GHz (3.28, 2.19, 1.31 and 1.64 mW). The power and drop of both
+grades are listed below. They rest on the typical-only SRAM models and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2.0 (S08)
+     - Grade (S09)
+   * - Power at TT on the sustained workload
+     - 272.4 mW
+     - 306.8 mW, 234.7 mW of it in the macros
+   * - Current on each rail at 0.7 V
+     - 389 mA
+     - 438 mA
+   * - Block limit of static drop
+     - 2%
+     - 1.9%
+   * - Static drop on ``VDD``
+     - 1.94% (13.5 mV)
+     - 1.90% (13.3 mV)
+   * - Static drop on ``VSS``
+     - 1.33%
+     - 1.44% (10.1 mV)
+   * - Left for the parent, ``VDD`` and ``VSS``
+     - 0.06% and 0.67%
+     - 0.10% and 0.56%
+
+The grade's worst ``VDD`` point lies at the rail of the class 3 level 7
+heap macro, (294.0, 16.1) um, and its worst ``VSS`` point at the class 1
+level 5 heap macro, (294.0, 166.4) um.
+
+12.5 Clocks
+-----------
+
+The clock pins, modes and frequencies are those of section 11.4 but for
+``clk``, which runs at 1.2 GHz (833 ps). The grade's tree is built of SLVT
+buffers. Its clock pin carries about half the capacitance of 2.0's, and
+its insertion delay is shorter. The table below gives the clock pin
+capacitance and the insertion latency that the grade's Liberty views carry
+(rising edge, 10 ps input transition), and the mean register arrival that
+``make g12-views`` reads from the layout with no driving cell on the
+clock. Sign-off's mean register arrival of ``clk``, which counts through
+the assumed driver, was 230.6 ps at SS and 151.6 ps at FF on the layout of
+S09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 20 20 20
+
+   * - Clock
+     - Corner
+     - Pin capacitance
+     - Views, shortest (ps)
+     - Views, longest (ps)
+     - Mean arrival (ps)
+   * - ``clk``
+     - SS
+     - 8.76 fF
+     - 206.7
+     - 264.4
+     - 217.4
+   * - ``clk``
+     - FF
+     - 9.25 fF
+     - 135.2
+     - 174.9
+     - 146.4
+   * - ``ring_clk``
+     - SS
+     - 7.17 fF
+     - 65.3
+     - 75.0
+     - 68.1
+   * - ``ring_clk``
+     - FF
+     - 7.67 fF
+     - 44.0
+     - 51.6
+     - 46.5
+
+12.6 Port timing of the views
+-----------------------------
+
+The grade's budgets are those of section 12.2. ``make g12-views`` times
+the slow and fast models in the wrapper of section 10 and sets each
+port's slack against the same port's slack on the final layout, as
+section 11.5 does for 2.0. The wrapper takes the periods, uncertainties
+and budgets from the function mode's view constraints, so it times each
+grade at its own clock. The grade's views are written from sign-off's
+extraction (section 11.5), which the layout's port tables also read. The
+results on the layout of S09 are listed below by interface, setup at SS
+and hold at FF, in ps. The difference is model minus layout, positive
+where the model is more optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 21 14 21
+
+   * - Ports
+     - Count
+     - Setup, layout worst
+     - Setup difference, median and range
+     - Hold, layout worst
+     - Hold difference, median and range
+   * - Ingress inputs
+     - 258
+     - +10.1
+     - +18.0 (+10.1 to +18.2)
+     - +25.7
+     - +11.0 (+10.8 to +17.1)
+   * - ``sq_ready``
+     - 1
+     - +70.8
+     - +3.7
+     - +73.6
+     - +1.4
+   * - Issue outputs
+     - 288
+     - +47.9
+     - +7.4 (+0.2 to +12.7)
+     - +44.7
+     - +3.6 (-0.6 to +6.6)
+   * - ``crd_return``
+     - 8
+     - +114.8
+     - +16.5 (+0.2 to +18.3)
+     - +33.5
+     - +12.9 (+10.8 to +21.5)
+   * - Ring inputs
+     - 65
+     - +1,416.0
+     - +7.2 (-10.4 to +7.5)
+     - +21.1
+     - +5.0 (+4.5 to +6.0)
+   * - Ring outputs
+     - 66
+     - +2,126.8
+     - +3.1 (+1.9 to +8.2)
+     - +30.7
+     - +1.0 (+0.4 to +3.4)
+   * - Reset and scan inputs
+     - 20
+     - -7.1
+     - +15.3 (+5.0 to +18.3)
+     - +23.4
+     - +14.1 (+5.0 to +20.8)
+   * - ``scan_out``
+     - 17
+     - +75.7
+     - +6.4 (+3.6 to +9.3)
+     - +51.3
+     - +2.8 (+1.6 to +4.1)
+
+No input reads more than 18.3 ps better at setup in the grade's models,
+and no ingress input more than 18.2 ps, so the excess of ``sq_data[12]``
+in 2.0 does not recur. Written from the router's extraction, as 2.0's
+views are, the same layout gave ingress inputs up to 22.9 ps better in
+the model (``sq_data[55]``), again on pin nets that the router's
+extraction reads at 0.80 to 0.87 times sign-off's load, and
+``crd_return`` up to 27.5 ps.
+
+At hold, the three inputs with the longest pin nets read the largest
+differences, 20.8 to 21.5 ps (``scan_in[11]``, ``crd_return[5]`` and
+``crd_return[2]``). Their pins carry 25.6 to 28.7 fF in the models,
+against 2.5 fF at the median input, and every input above 15 fF differs
+by at least 15.1 ps. The model lumps that wire into the pin, while
+sign-off drives the wire itself and finds a slow edge at its far end
+(126 ps at FF at the first buffer of ``crd_return[5]``).
+
+A parent that does not derate its clock tree therefore keeps 20 ps of
+setup and 22 ps of hold on every input against the grade's models. With
+the minimum delay of 0, the fast model shows at least 26.2 ps of hold at
+every input (``ring_in_data[16]``), so the hold rule leaves the parent 4.2
+ps of its own. The outputs read at most 12.7 ps better at setup and 6.6 ps
+at hold. ``scan_en`` reads +11.2 ps of setup in the slow model, where the
+layout of S09 misses by 7.1 ps (specification, section 19.5).
+``ring_in_data[62]`` has no arc, as in 2.0. No port arc starts or ends at
+a macro, so these figures are not estimates.
+
+12.7 Hand-off views
+-------------------
+
+``make g12-views`` writes the views of section 10 from the grade's port
+hold database into ``build/dispatcher_s64_g12/port_hold/views/``, with the
+grade's constraints, and the reports of section 12.6 into
+``build/dispatcher_s64_g12/port_hold/reports/``. It needs the database
+that ``make g12-layout`` builds and adds no layout step of its own. The
+files are listed below with their sizes on the layout of S09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - File
+     - Size
+     - Content, where it differs from section 11.6
+   * - ``dispatcher.gds``
+     - 251.3 MB
+     -
+   * - ``dispatcher.lef``
+     - 118 kB
+     -
+   * - ``dispatcher_slow.lib``
+     - 1.93 MB
+     -
+   * - ``dispatcher_fast.lib``
+     - 1.91 MB
+     -
+   * - ``dispatcher.spef``
+     - 290.7 MB
+     - Sign-off's extraction, the file ``final.spef`` of the reports
+   * - ``dispatcher.v``
+     - 20.5 MB
+     -
+   * - ``dispatcher_physical.v``
+     - 67.9 MB
+     -
+   * - ``dispatcher_func.sdc``
+     - 436 kB
+     - Budgets and bounds at 833 ps
+   * - ``dispatcher_shift.sdc``
+     - 437 kB
+     - Bounds at 833 ps
+   * - ``views_compare_slow.txt``, ``views_compare_fast.txt``
+     - 38 kB each
+     -
+   * - ``ports_func_SS.txt``, ``ports_func_FF.txt``
+     - 27 kB each
+     -
+   * - ``views_against_layout.txt``
+     - 2 kB
+     - The comparison of section 12.6
+
+The cell and the libraries keep 2.0's names (``dispatcher``,
+``dispatcher_slow``, ``dispatcher_fast``), so a parent reads the views of
+one grade or the other, never both.
+
+12.8 Choosing between 2.0 and the grade
+---------------------------------------
+
+The clock of the local memory decides the grade. A part with DDR5-4400
+runs ``clk`` at 1.1 GHz and takes release 2.0, and a part with DDR5-4800
+runs it at 1.2 GHz and takes the grade. The grade was timed only at
+833 ps, and 2.0 only at 909 ps.
+
+Die, signal pins, bump plan, feed points, ports, protocols, modes and
+function are the same at both grades, so the choice is a swap of the
+views with no change to the parent's floorplan, routing or bumps. The
+parent must still make the changes listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - 2.0
+     - Grade
+   * - Views folder
+     - ``build/dispatcher_s64/port_hold/views/``
+     - ``build/dispatcher_s64_g12/port_hold/views/``
+   * - Budgets outside the block
+     - section 6
+     - section 12.2, 34 to 48 ps shorter on ``clk`` ports
+   * - Budget table of the time base
+     - as programmed for 14.54 ns ticks
+     - each word 1.2/1.1 times, for 13.33 ns ticks (section 12.3)
+   * - ``clk`` pin capacitance at SS, mean arrival without driver
+     - 16.80 fF, 224.0 ps
+     - 8.76 fF, 217.4 ps
+   * - Margins against the models, setup and hold on inputs
+     - 38 ps on ingress and 32 ps on the other inputs, 20 ps
+     - 20 ps, 22 ps
+   * - Static drop left for the parent on ``VDD``
+     - 0.06%
+     - 0.10%
+   * - Power at TT on the workload (estimate)
+     - 272.4 mW
+     - 306.8 mW
+
+The parent's clock tree must bring its port registers to the grade's mean
+arrival, since the port budgets count from it. The budgets keep their
+share of the period, so the fetch unit and the engines, which change
+grade with the block, meet them if their own port timing scales with the
+clock. Wires of the parent that do not scale must be checked against the
+grade's figures.

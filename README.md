@@ -93,7 +93,10 @@ stands in `eco/fanout.sdc`, which the parent may read after them. The
 derivative's views, from `make s64-views` into
 `build/dispatcher_s64/port_hold/views/`, hold the fanout limit in both
 constraint files, and their logic netlist leaves out the tap and fill
-cells (integration notes, section 11).
+cells (integration notes, section 11). The 1.2 GHz grade's views, from
+`make g12-views` into `build/dispatcher_s64_g12/port_hold/views/`, carry
+the grade's constraints, and their models and SPEF are written from
+sign-off's extraction (integration notes, section 12).
 
 ## Derivative at 64 open-batch slots
 
@@ -207,6 +210,7 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 | `make signoff-s64` | The derivative from an empty build folder to its whole sign-off, alone at four threads |
 | `tb/s64/run.sh` | Every run of the derivative's bench in Verilator |
 | `make g12-place`, `make g12-layout` | The 1.2 GHz grade through placement, or through routing, input hold rounds, GDS and pictures (any main target as `g12-TARGET`) |
+| `make g12-views` | The grade's hand-off views from its port hold database, the models' port timing in a parent wrapper and its difference from the layout's |
 | `make g12-class-paths`, `make g12-table-paths` | The grade's worst path of each path class, and of each step of the table loop, placed and routed |
 | `make g12-checks` | The grade's floorplan, route, port, cell list, scan, reset, equivalence and pin checks |
 | `make signoff-g12` | The grade from an empty build folder to its whole sign-off, alone at four threads |

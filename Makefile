@@ -154,8 +154,11 @@ VIEW_FILES     := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.
                   $(DESIGN).v $(DESIGN)_physical.v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 # A level whose views drop tap and fill cells by master (flow/views.tcl)
 PHYSICAL_BY_MASTER ?=
+# A level whose views take sign-off's extraction, this SPEF, in place of
+# the router's own
+VIEW_PARASITICS ?=
 VIEW_ENV        = $(FLOW_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(THREADS) \
-                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1)
+                  $(if $(PHYSICAL_BY_MASTER),PHYSICAL_BY_MASTER=1) $(if $(VIEW_PARASITICS),VIEW_PARASITICS=$(VIEW_PARASITICS))
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
@@ -163,7 +166,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FINAL_GDS) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FINAL_GDS) flow/views.tcl $(VIEW_PARASITICS)
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) VIEW=slow $(LAYOUT) flow/views.tcl > $(LOGS)/13_views_slow.log 2>&1
 
@@ -185,7 +188,8 @@ views-compare: $(RUN)/reports/views_compare_slow.txt $(RUN)/reports/views_compar
 $(RUN)/reports/views_arrival_%.txt: $(VIEWS_DIR)/$(DESIGN)_slow.lib flow/views_compare.tcl
 	$(VIEW_ENV) STEP=arrival CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(LOGS)/14_views_arrival_$*.log 2>&1
 
-$(RUN)/reports/views_compare_%.txt: $(RUN)/reports/views_arrival_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib
+$(RUN)/reports/views_compare_%.txt: $(RUN)/reports/views_arrival_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib \
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	$(VIEW_ENV) STEP=model CORNER=$* $(LAYOUT) flow/views_compare.tcl > $(LOGS)/14_views_compare_$*.log 2>&1
 	grep '^views_compare' $(LOGS)/14_views_compare_$*.log > $@
 

@@ -30,7 +30,12 @@ if {$eco_flop_lvt_margin ne ""} {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
       if {[regexp {/CLK$} [get_full_name $pin]]} continue
       set slack [get_property $pin slack_max]
-      if {$slack ne "INF" && $slack < $worst} {
+      if {$slack eq "INF"} continue
+      # A level may judge the scan enable by a margin of its own.
+      if {[regexp {/SE$} [get_full_name $pin]] && $eco_enable_lvt_margin ne ""} {
+        set slack [expr {$slack - $eco_enable_lvt_margin + $eco_flop_lvt_margin}]
+      }
+      if {$slack < $worst} {
         set worst $slack
       }
     }

@@ -150,6 +150,8 @@ set eco_setup_margin   15
 set eco_hold_margin    5
 # Flops short of this setup margin (ps) go to LVT (empty: none, as in 1.x and 2.0)
 set eco_flop_lvt_margin {}
+# The margin for a scan enable pin (empty: the flops' margin)
+set eco_enable_lvt_margin {}
 set eco_route_seconds  900
 set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

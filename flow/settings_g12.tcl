@@ -88,6 +88,12 @@ set hold_light_cells      {BUFx2_ASAP7_75t_SL 9}
 # 20 ps +15.4 ps with 2,709.
 set eco_flop_lvt_margin   20
 
+# A scan enable is judged 12 ps harder. On the same final layout the port
+# timing of sign-off's kind read scan_en into class 0 heap stage 7 at
+# +4.9 ps where this stage read +17.0 ps, since the input's driving cell
+# delay and the reference register's arrival differ between the two timers.
+set eco_enable_lvt_margin 32
+
 # With leaves of up to 63 flops (the fanout limit) the tree reached the
 # registers after 290 to 314 ps at SS, against 256 to 277 ps in 2.0, which
 # built 1,074 leaves where the grade's first trial built 674. Each ps of

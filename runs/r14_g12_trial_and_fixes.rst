@@ -312,3 +312,6 @@ ps. The plan's estimates for the grade had taken the earlier figures.
 * The drop of the kept layout was estimated only (R15); sign-off measures
   it in S09.
 * The lockstep run of the table is not part of the project's tests.
+
+The lockstep run of the table was later committed with one for the whole
+block as ``make g12-dropin`` (specification, section 19.7).

@@ -939,6 +939,24 @@ module dispatcher_env
         end
       join
     end
+
+    // ring_out held low until the returned frames back up into the first
+    // node, so that ring_rst_n finds a frame in every stage
+    ring_ready_pct = 0;
+    for (int i = 0; i < 16; i++) ring_check(REG_BUDGET_BASE + i);
+    ring_cycles(40);
+    #1.1 ring_rst_n = 0;
+    ring_cycles(RING_SYNC_CYCLES + 1);
+    ring_q.delete();
+    ring_ready_pct = 100;
+    id = ring_post(0, REG_MAX_BATCH, 0, RK_CHECK);
+    ring_cycles(12);
+    #0.7 ring_rst_n = 1;
+    ring_wait(id);
+    if (!ring_status.exists(id) || ring_status[id] != 1)
+      sb.fail("ring_reset", "frame held across the end of ring_rst_n after a full ring was not served");
+    check_registers(31);
+
     drain("ring reset");
     check_counters("ring reset");
     $display("SUMMARY %s: ring frames sent %0d, served %0d, lost in resets %0d", test, ring_sent, ring_served, ring_lost);

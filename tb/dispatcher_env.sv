@@ -996,7 +996,90 @@ module dispatcher_env
       stream(8, 1);
     end
     drain("eight per tick");
+
+    // an odd close margin in class 1
+    due_odd_margin();
     check_counters("due");
+  endtask
+
+  // Four class 1 keys in turn, one arrival every two cycles, all with a
+  // budget of one tick above an odd close margin. A batch becomes due in
+  // the first tick in which its deadline less the class time is at most
+  // the margin, and it is CLOSING at most three cycles later. The first
+  // arrival stamped with that class time shows when the tick came, so a
+  // member whose beat 1 came two or more cycles after that arrival's
+  // cannot have joined the batch.
+  localparam int ODD_MARGIN = 5;
+
+  int  odd_serials[$];
+  int  odd_batches[$][$];
+  int  odd_current[$];
+  bit  odd_watch;
+
+  initial odd_watch = 0;
+
+  always @(posedge clk) begin
+    if (odd_watch && phase == 0 && iss_valid && iss_beat && iss_class == 2'd1) begin
+      odd_current.push_back(int'(iss_data[95:64]));
+      if (iss_batch_end) begin
+        odd_batches.push_back(odd_current);
+        odd_current.delete();
+      end
+    end
+  end
+
+  task automatic due_odd_margin();
+    int budget;
+    int first;
+    int first_cycle;
+    int latest;
+    int stamp;
+    int deadline;
+    budget = ODD_MARGIN + 1;
+    latest = -NEVER;
+    ring_write(REG_MAX_BATCH, 8);
+    set_margins(16);
+    ring_write(REG_MARGIN_BASE + 1, ODD_MARGIN);
+    set_budget(7, 1, budget);
+    ring_flush();
+    keys.delete();
+    for (int k = 0; k < 4; k++) keys.push_back('{cls: 1, alg: k, dict: 16'h6800 + k});
+    odd_serials.delete();
+    odd_batches.delete();
+    odd_current.delete();
+    odd_watch = 1;
+    for (int i = 0; i < 600; i++) begin
+      while (src_q.size() >= 4) @(posedge clk);
+      odd_serials.push_back(serial_next);
+      push_key(i % 4, 7);
+    end
+    drain("odd close margin");
+    odd_watch = 0;
+    set_margins(16);
+    ring_flush();
+
+    foreach (odd_batches[b]) begin
+      deadline = sb.descs[odd_batches[b][0]].deadline;
+      foreach (odd_batches[b][j])
+        if (sdiff24(sb.descs[odd_batches[b][j]].deadline, deadline) < 0) deadline = sb.descs[odd_batches[b][j]].deadline;
+
+      // first arrival stamped with a class time within the margin
+      first = -1;
+      foreach (odd_serials[i]) begin
+        stamp = sb.descs[odd_serials[i]].deadline - budget;
+        if (first < 0 && sdiff24(deadline, stamp) <= ODD_MARGIN) first = odd_serials[i];
+      end
+      if (first < 0) continue;
+      first_cycle = sb.descs[first].t_b1;
+      foreach (odd_batches[b][j]) begin
+        if (sb.descs[odd_batches[b][j]].t_b1 - first_cycle > latest) latest = sb.descs[odd_batches[b][j]].t_b1 - first_cycle;
+        if (sb.descs[odd_batches[b][j]].t_b1 >= first_cycle + 2)
+          sb.fail("due_margin", $sformatf("descriptor %0d (beat 1 at cycle %0d) joined a batch with deadline %0d, due from the class time of descriptor %0d (beat 1 at cycle %0d), margin %0d",
+                                          odd_batches[b][j], sb.descs[odd_batches[b][j]].t_b1, deadline, first, first_cycle, ODD_MARGIN));
+      end
+    end
+    $display("SUMMARY %s: odd close margin: %0d class 1 batches checked against their due tick, latest member %0d cycles after the first arrival stamped within the margin",
+             test, odd_batches.size(), latest);
   endtask
 
   // credits stopped until ingress stalls, then released

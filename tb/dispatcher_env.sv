@@ -1379,7 +1379,36 @@ module dispatcher_env
     wait_source();
     measure("replace traffic", t0 + 300, cyc - 8, 0, 1);
     drain("deep heap", 12000);
+
+    // deadlines equal in bits 23 to 20 on both sides of 0x40000
+    heap_straddle(32'h04_0000, 700, 200);
     check_counters("heap");
+  endtask
+
+  // Batches of one in every class, with deadlines spread around point, so
+  // that the compares of the heaps meet entries that are equal above a
+  // boundary bit and ordered the other way below it. The heaps fill while
+  // every engine holds its one credit, so that each entry is certain to be
+  // closing long before it leaves.
+  task automatic heap_straddle(int point, int spread, int fill);
+    int base;
+    ring_write(REG_MAX_BATCH, 1);
+    base = point - sb.now_at(cyc) - 8;
+    for (int t = 0; t < 8; t++)
+      for (int c = 0; c < 4; c++) set_budget(t, c, base + spread * (2 * t - 7));
+    for (int e = 0; e < 8; e++) ring_write(REG_CREDIT_BASE + e, 1);
+    ring_flush();
+    set_credits(CREDIT_HOLD);
+    for (int i = 0; i < fill; i++) begin
+      while (src_q.size() >= 4) @(posedge clk);
+      push_desc(urange(0, 7), i % 4, 2, 16'hc100);
+    end
+    wait_source();
+    cycles(600);
+    for (int e = 0; e < 8; e++) ring_write(REG_CREDIT_BASE + e, 16);
+    ring_flush();
+    set_credits(CREDIT_PROMPT);
+    drain("deadlines across a boundary", 12000);
   endtask
 
   // ==========================================================================

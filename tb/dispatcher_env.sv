@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Open-batch slots of the design under test, 16 unless the build says
+`ifndef BENCH_OPEN_SLOTS
+`define BENCH_OPEN_SLOTS 16
+`endif
+
 module dispatcher_env
   import dispatcher_pkg::*;
   import dispatcher_tb_pkg::*;
@@ -1262,7 +1267,52 @@ module dispatcher_env
     stream(800, 0);
     set_credits(CREDIT_PROMPT);
     drain("low credit limits", 12000);
+
+    // an earlier member joins a batch in every slot index
+    slot_deadline_sweep();
     check_counters("capacity");
+  endtask
+
+  // Slots 0 to s-1 hold OPEN class 3 batches with a far deadline, so that a
+  // new key opens slot s. Its batch takes a member with a deadline near
+  // 0x47F00 and then one near 0x08000, which must become the batch deadline.
+  // The two deadlines are equal in bits 23 to 20 and 17 to 16 and ordered
+  // the other way in bits 15 to 0. A batch of the next key, with its
+  // deadline near 0x28000, must leave after it. Both close by size and wait
+  // for credits, and a class 3 batch then takes slot s. The sweep stops
+  // while at least three slots are FREE, so that no batch is evicted.
+  task automatic slot_deadline_sweep();
+    int base;
+    for (int e = 0; e < 8; e++) ring_write(REG_CREDIT_BASE + e, 16);
+    ring_write(REG_CAP_MASK_BASE + 9, 8'h01);
+    ring_write(REG_MAX_BATCH, 2);
+    base = 32'h0_8000 - sb.now_at(cyc);
+    set_budget(30, 0, base + 32'h3_ff00);
+    set_budget(31, 0, base);
+    set_budget(32, 0, base + 32'h2_0000);
+    set_budget(33, 3, 20000);
+    ring_flush();
+    credit_mode[0] = CREDIT_HOLD;
+    for (int s = 0; s < `BENCH_OPEN_SLOTS - 5; s++) begin
+      push_desc(30, 0, 9, 16'he000 + s);
+      push_desc(31, 0, 9, 16'he000 + s);
+      push_desc(32, 0, 9, 16'he800 + s);
+      push_desc(32, 0, 9, 16'he800 + s);
+      wait_source();
+      cycles(24);
+      push_desc(33, 3, 10, 16'hef00 + s);
+      wait_source();
+      cycles(12);
+    end
+    cycles(600);
+    ring_write(REG_MARGIN_BASE + 3, 16'hffff);
+    ring_flush();
+    credit_mode[0] = CREDIT_PROMPT;
+    drain("an earlier member in every slot", 12000);
+    ring_write(REG_MARGIN_BASE + 3, 16);
+    ring_write(REG_CAP_MASK_BASE + 9, 8'hff);
+    ring_write(REG_MAX_BATCH, 8);
+    ring_flush();
   endtask
 
   // budgets at both ends of their range

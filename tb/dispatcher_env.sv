@@ -1359,6 +1359,112 @@ module dispatcher_env
     drain("budgets");
     check_counters("budgets");
     $display("SUMMARY %s: the time base wraps after 2^24 ticks, beyond a run; budgets 0 and 2^22-1 checked", test);
+
+    // class time stopped by the wrap rule
+    class_time_hold();
+  endtask
+
+  // Every class holds a front batch B whose engine has no credit. A ring
+  // write then loads now with a value V about 2^22 - 2 ticks after the
+  // earliest deadline B can have, so that the class time of each class
+  // advances g times from V, until it lies exactly 2^22 - 2 ticks after
+  // its front, and then stops. Probes stamped 8 and 16 ticks after the load
+  // wait behind B, and their deadlines give the class time. The write meets
+  // held batches, whose order across the load the interface leaves free,
+  // so it is made once, and a reset of the clk domain ends the phase and
+  // brings now back to the bench's own time base.
+  localparam int HOLD_TENANT  = 40;
+  localparam int PROBE_TENANT = 41;
+  localparam int HOLD_BUDGET  = 100;
+  localparam int PROBE_BUDGET = 50;
+  localparam int HOLD_ENGINE  = 7;
+
+  task automatic class_time_hold();
+    int front[4];
+    int probes[4][$];
+    int earliest;
+    int value;
+    int id;
+    int distance;
+    int advances;
+    int stamp;
+
+    // the filler takes the one credit of the hold engine
+    ring_write(REG_MAX_BATCH, 1);
+    ring_write(REG_CREDIT_BASE + HOLD_ENGINE, 1);
+    ring_write(REG_CAP_MASK_BASE + 11, 1 << HOLD_ENGINE);
+    ring_write(REG_CAP_MASK_BASE + 12, 8'h40);
+    for (int c = 0; c < 4; c++) begin
+      set_budget(HOLD_TENANT, c, HOLD_BUDGET);
+      set_budget(PROBE_TENANT, c, PROBE_BUDGET);
+    end
+    ring_flush();
+    credit_mode[HOLD_ENGINE] = CREDIT_HOLD;
+    push_desc(HOLD_TENANT, 3, 11, 16'hf000);
+    wait_source();
+    cycles(60);
+
+    // one held front in every class
+    earliest = NEVER;
+    for (int c = 0; c < 4; c++) begin
+      front[c] = serial_next;
+      push_desc(HOLD_TENANT, c, 11, 16'hf001 + c);
+    end
+    wait_source();
+    cycles(60);
+    for (int c = 0; c < 4; c++)
+      if (sb.now_at(sb.descs[front[c]].t_b1) - 1 < earliest) earliest = sb.now_at(sb.descs[front[c]].t_b1) - 1;
+    value = (earliest + HOLD_BUDGET + (1 << 22) - 2) & 24'hff_ffff;
+
+    // load now, then probe every class twice
+    id = ring_post(1, REG_STATUS_BASE + 7, value, RK_RAW);
+    ring_wait(id);
+    for (int round = 0; round < 2; round++) begin
+      cycles(8 * TICK_CYCLES);
+      for (int c = 0; c < 4; c++) begin
+        probes[c].push_back(serial_next);
+        sb.stamped_after_load[serial_next] = 1;
+        push_desc(PROBE_TENANT, c, 12, 16'hf010 + c);
+      end
+      wait_source();
+    end
+    cycles(2 * TICK_CYCLES);
+
+    ring_write(REG_CREDIT_BASE + HOLD_ENGINE, 16);
+    ring_flush();
+    credit_mode[HOLD_ENGINE] = CREDIT_PROMPT;
+    drain("class time held", 4000);
+
+    // class time g ticks after the load, or one tick after it where g <= 0
+    // and a tick fell in the cycle after the load
+    for (int c = 0; c < 4; c++) begin
+      distance = int'(24'(value - sb.descs[front[c]].deadline));
+      advances = (1 << 22) - 2 - distance;
+      if (advances < 0) advances = 0;
+      foreach (probes[c][i]) begin
+        stamp = int'(24'(sb.descs[probes[c][i]].deadline - PROBE_BUDGET - value));
+        if (!(stamp == advances || (stamp == 1 && (1 << 22) - 2 - distance <= 0)))
+          sb.fail("class_time_hold", $sformatf("class %0d: probe %0d stamped %0d ticks after the load of now to %06h, front %06h, %0d expected",
+                                               c, probes[c][i], stamp, value, sb.descs[front[c]].deadline, advances));
+      end
+      $display("SUMMARY %s: class %0d: front %06h, now loaded with %06h, class time stopped %0d ticks later", test, c,
+               sb.descs[front[c]].deadline, value, advances);
+    end
+
+    // rst_n brings now back to the bench's time base
+    #(period_ns * 0.4) rst_n = 0;
+    cycles(SYNC_CYCLES + 1);
+    credit_noise = 1;
+    cycles(40);
+    #(period_ns * 0.6) rst_n = 1;
+    cycles(SWEEP_CYCLES - 8);
+    credit_noise = 0;
+    wait_ready();
+    tenants = '{0, 1, 2, 3};
+    make_keys(8, 4'b1111, 16'hf100);
+    stream(200, 0);
+    drain("after the hold");
+    check_counters("after the hold");
   endtask
 
   // malformed beat framing

@@ -24,7 +24,7 @@ G12_SIGNOFF_FLAGS   ?=
 
 .PHONY: g12-bench g12-layout g12-views g12-checks g12-checks-layout g12-checks-pins g12-table-paths g12-class-paths \
         g12-ir-estimate g12-overflow g12-test signoff-g12 g12-signoff-run g12-pins-table g12-check-pins \
-        g12-check-pins-cases g12-dropin g12-dropin-faults g12-dropin-long
+        g12-check-pins-cases g12-dropin g12-dropin-faults g12-dropin-long g12-proof-slot
 
 g12-%:
 	$(MAKE) $(G12_VARS) $*
@@ -189,6 +189,24 @@ g12-dropin-long:
 	  --plusarg now_in_traffic
 
 # ----------------------------------------------------------------------------
+# Mutant that no input reaches
+# ----------------------------------------------------------------------------
+
+# With one equality term of the slot's deadline compare lost, the next
+# deadline equals the RTL's for every pair of deadlines that are not
+# exactly 2^23 apart, which two deadlines of one batch never are. The proof
+# must hold with that assumption and find the pair without it.
+G12_PROOF_SAT  = cd tests/proof && yosys -p 'read_verilog -sv slot_deadline.sv; prep -top slot_deadline_pair; flatten; \
+                 sat $(1) -prove next_original next_mutant -show-inputs'
+
+g12-proof-slot:
+	@mkdir -p $(G12_RUN)/logs
+	$(call G12_PROOF_SAT,-set within 1) > $(abspath $(G12_RUN))/logs/proof_slot.log 2>&1
+	grep -h 'no model found: SUCCESS' $(G12_RUN)/logs/proof_slot.log
+	$(call G12_PROOF_SAT,) > $(abspath $(G12_RUN))/logs/proof_slot_free.log 2>&1
+	grep -h 'model found: FAIL' $(G12_RUN)/logs/proof_slot_free.log
+
+# ----------------------------------------------------------------------------
 # Own checks and sign-off
 # ----------------------------------------------------------------------------
 
@@ -207,6 +225,7 @@ g12-checks-pins:
 g12-test: $(G12_DESIGN)
 	signoff run $(G12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_g12
 	$(MAKE) g12-dropin
+	$(MAKE) g12-proof-slot
 	$(MAKE) g12-check-pins-cases
 	$(MAKE) $(G12_VARS) place
 	$(MAKE) $(G12_VARS) check-floorplan

@@ -96,9 +96,10 @@ proc pin_inset {master} {
 # Single macros of a level that also get an M6 strap under each VDD M8
 # strap, tied to it over the macro's width: instance name and strap width
 # (um). Their grids go ahead of the grids by cell, which then warn that
-# these instances are taken. The V6 and V7 cuts stand alone at two M7
-# tracks, each with an M7 pad of its own, because one array leaves an M7
-# pad as wide as the macro, and the deck allows 640 nm at most.
+# these instances are taken. The V6 and V7 cuts stand alone on every
+# second M7 track, each with an M7 pad of its own, because one array leaves
+# an M7 pad as wide as the macro, and the deck allows 640 nm at most. M7
+# signals keep the tracks between the cuts.
 if {![info exists macro_m6_straps]} {
   set macro_m6_straps {}
 }
@@ -130,7 +131,7 @@ foreach {name m6_width} $macro_m6_straps {
     -extend_to_boundary
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
-  add_pdn_connect -grid $grid -layers {M6 M8} -split_cuts {M7 0.128}
+  add_pdn_connect -grid $grid -layers {M6 M8} -split_cuts {M7 0.128} -ongrid {M7}
   add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $macro_stack_rows
 }
 

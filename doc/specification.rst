@@ -1899,13 +1899,33 @@ file. None changes what is seen at a port in any cycle.
        with no carry chain.
 
 The layout settings that differ from 2.0 (``flow/settings_g12.tcl``)
-are: clock tree leaves of at most 24 flops and SLVT tree buffers; planned
-``scan_en`` trees, with the ``ring_clk`` branch rooted on the pin's net
-and SDFHx4 LVT ring flops, the ``clk`` branch in leaves of 24 flops and a
-branch of its own for the clock gates; ``scan_en`` left out of placement
-repair; flops within 10 ps of setup moved to LVT in the router's ECO
-stage; and four added M5 strap pairs of 0.312 um over the strip east of
-the heap macros (run record "R15 Power grid of the 1.2 GHz grade").
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Stage
+     - Setting
+   * - Clock tree
+     - Leaves of at most 24 flops and SLVT tree buffers.
+   * - ``scan_en`` trees
+     - The ``ring_clk`` branch on two roots on the pin's net, each amid
+       half of the ring flops, leaves of 26 flops and SDFHx4 LVT ring
+       flops. The ``clk`` branch in leaves of 24 flops and the clock
+       gates' branch built from the pin down, each cell above the leaves
+       at the corner of its group's box that faces its driver. ``scan_en``
+       is left out of placement repair (run record "R17 Scan enable and
+       input hold of the 1.2 GHz grade").
+   * - Router's ECO stage
+     - Flops within 20 ps of setup at SS, and those whose scan enable is
+       within 32 ps, moved to LVT.
+   * - Input hold rounds
+     - A shortfall of up to 9 ps at FF gets one SLVT BUFx2 in place of
+       the RVT hold buffer.
+   * - Power grid
+     - Four added M5 strap pairs of 0.312 um over the strip east of the
+       heap macros (run record "R15 Power grid of the 1.2 GHz grade").
 
 19.7 Drop-in tests
 ------------------

@@ -20,16 +20,6 @@ set level_sdc          {eco/fanout.sdc}
 set extra_m5_straps    {298.51 0.312 5.4 1
                         302.16 0.312 5.4 3}
 
-# The level 7 heap macros at both ends of the east column still read the
-# worst drop (S09: 1.90% on VDD at the south one), and most of it lies in
-# the M8 and M9 mesh between them and the pads 15 um west. Each gets an
-# M6 strap of 0.544 um (the widest in the width table) under every VDD M8
-# strap, with V6 and V7 arrays over the whole macro width, which feeds the
-# macro's M5 straps from the mesh along the whole width instead of through
-# five stacks. Instance name, M6 width.
-set macro_m6_straps    {u_batch_order.g_class[3].u_heap.g_level[7].g_sram.u_level.u_ram.u_macro 0.544
-                        u_batch_order.g_class[1].u_heap.g_level[7].g_sram.u_level.u_ram.u_macro 0.544}
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

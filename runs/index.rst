@@ -244,3 +244,12 @@ standard-cell area without taps and fill, in um2.
      - 35
      - 0
      - 22,424
+   * - `r16 <r16_g12_drop_margin.rst>`_
+     - f53ecac, M6 straps over the grade's level 7 heap macros
+     - router's ECO stage, sign-off ``ir``
+     - +0.2
+     - 0
+     - +9.7
+     - 41
+     - 0
+     - 22,353

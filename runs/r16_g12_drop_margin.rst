@@ -319,15 +319,21 @@ table shows. The grade's settings with the option emptied also give S09's
      - f2682a413b1eed9b9eea08d8b2a101ac
      - 0e9def937f017bea005f33f4ed8ba7f4
 
-6 Not run
----------
+6 Other checks
+--------------
 
-* The rest of the sign-off, ``drc``, ``lvs`` and ``routing`` among it.
-  The deck was run only on clips of 16 by 34 um around the two macros.
-  On the kept layout it marked no rule that S09's clips did not, and the
-  rules whose counts rose (V5.M6.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4 and
-  M4.S.5) are among those that stock blocks break. The router's own
-  check with fixed pairs (``drt::check_drc -fixed_pairs on``) found
-  nothing over either macro of the final DEF.
+The sign-off's ``routing`` check was run alone on the kept layout and
+passed: no router marker with fixed wires included, no open of 150,742
+signal nets, no short. Its report line reads::
+
+   PASS  routing      6 of 6 items passed, 791 s
+
+The rest was not run:
+
+* The sign-off's ``drc`` and ``lvs``. The deck was run only on clips of
+  16 by 34 um around the two macros. On the kept layout it marked no rule
+  that S09's clips did not, and the rules whose counts rose (V5.M6.AUX.2,
+  V7.M8.AUX.2, M4.S.3, M4.S.4 and M4.S.5) are among those that stock
+  blocks break.
 * Timing sign-off and the own port checks of the new layout.
 * ``VSS``, which the change does not touch.

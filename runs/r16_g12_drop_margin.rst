@@ -337,3 +337,20 @@ The rest was not run:
   blocks break.
 * Timing sign-off and the own port checks of the new layout.
 * ``VSS``, which the change does not touch.
+
+7 Not adopted
+-------------
+
+The straps entered the grade together with the ``scan_en`` tree of R17
+(commit 12436cc) for its sign-off of record. That attempt was stopped
+after the router's ECO stage, which read -5.4 ps (TNS -398.6 ps) on
+``scan_en`` into class 0 heap stage 7 and moved 13,641 flops to LVT. The
+same placement and clock tree without the straps read +15.4 ps there with
+8,652 flops moved (R17). The stage buffered the ``scan_en`` trunk anew
+once global routing changed: twelve repair cells from the root to the
+group's cell, 191 ps, where the layout without straps had eight. Whether
+the straps cause that or only shift the router's spread, which moved this
+record's two layouts with single cuts by 3.7 ps, was not settled. With no
+room for a second full pass, the straps were taken out again (commit
+3dd7331), and the grade keeps the grid of S09, whose drop on ``VDD`` is
+at the limit of 1.9%. The option stays in the history at commit f53ecac.

@@ -253,3 +253,12 @@ standard-cell area without taps and fill, in um2.
      - 41
      - 0
      - 22,353
+   * - `r17 <r17_g12_scan_enable.rst>`_
+     - 9252f36, scan_en tree from the pin down, two ring roots, LVT margins 20 and 32 ps
+     - router's ECO stage, port timing of the final layout
+     - +15.4
+     - 0
+     - +9.7
+     - 55
+     - 0
+     - 22,356

@@ -1152,10 +1152,12 @@ shorter than 2.0's, and the ``ring_clk`` flops are SDFHx4 LVT (run record
 "R14 Grade at 1.2 GHz: trial of 2.0 at 833 ps and fixes at the causes").
 ``make g12-views`` builds the grade's hand-off views (section 12.7).
 
-The figures of this section that rest on the grade's layout come from its
+The power and drop figures of sections 12.4 and 12.8 come from the grade's
 first full pass (run record "S09 First full pass of the 1.2 GHz grade",
-commit 34babc0) and from the views that ``make g12-views`` wrote from that
-layout. The grade's layout of record will renew them.
+commit 34babc0). The other figures of sections 12.5 to 12.8 that rest on
+the grade's layout come from the layout of the sign-off of record S10
+(commit 3dd7331), built identically at commit 9252f36, and from the views
+that ``make g12-views`` wrote from that layout.
 
 12.2 Port budgets at both grades
 --------------------------------
@@ -1263,9 +1265,9 @@ its insertion delay is shorter. The table below gives the clock pin
 capacitance and the insertion latency that the grade's Liberty views carry
 (rising edge, 10 ps input transition), and the mean register arrival that
 ``make g12-views`` reads from the layout with no driving cell on the
-clock. Sign-off's mean register arrival of ``clk``, which counts through
-the assumed driver, was 230.6 ps at SS and 151.6 ps at FF on the layout of
-S09.
+clock. The port tables, which time the layout as sign-off does, put the
+mean register arrival of ``clk`` through the assumed driver at 229.0 ps at
+SS and 150.4 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -1279,28 +1281,28 @@ S09.
      - Mean arrival (ps)
    * - ``clk``
      - SS
-     - 8.76 fF
-     - 206.7
-     - 264.4
-     - 217.4
+     - 8.86 fF
+     - 206.0
+     - 261.3
+     - 215.6
    * - ``clk``
      - FF
-     - 9.25 fF
-     - 135.2
-     - 174.9
-     - 146.4
+     - 9.36 fF
+     - 135.4
+     - 172.6
+     - 145.0
    * - ``ring_clk``
      - SS
-     - 7.17 fF
-     - 65.3
-     - 75.0
-     - 68.1
+     - 7.10 fF
+     - 64.9
+     - 74.5
+     - 67.7
    * - ``ring_clk``
      - FF
-     - 7.67 fF
-     - 44.0
-     - 51.6
-     - 46.5
+     - 7.59 fF
+     - 43.7
+     - 51.2
+     - 46.2
 
 12.6 Port timing of the views
 -----------------------------
@@ -1312,7 +1314,7 @@ section 11.5 does for 2.0. The wrapper takes the periods, uncertainties
 and budgets from the function mode's view constraints, so it times each
 grade at its own clock. The grade's views are written from sign-off's
 extraction (section 11.5), which the layout's port tables also read. The
-results on the layout of S09 are listed below by interface, setup at SS
+results on the layout of S10 are listed below by interface, setup at SS
 and hold at FF, in ps. The difference is model minus layout, positive
 where the model is more optimistic.
 
@@ -1328,78 +1330,84 @@ where the model is more optimistic.
      - Hold difference, median and range
    * - Ingress inputs
      - 258
-     - +10.1
-     - +18.0 (+10.1 to +18.2)
-     - +25.7
-     - +11.0 (+10.8 to +17.1)
+     - +15.2
+     - +17.0 (+11.5 to +17.2)
+     - +22.8
+     - +11.9 (+11.7 to +16.2)
    * - ``sq_ready``
      - 1
-     - +70.8
-     - +3.7
-     - +73.6
-     - +1.4
+     - +78.7
+     - +4.2
+     - +71.6
+     - +0.3
    * - Issue outputs
      - 288
-     - +47.9
-     - +7.4 (+0.2 to +12.7)
-     - +44.7
-     - +3.6 (-0.6 to +6.6)
+     - +49.1
+     - +8.2 (+1.7 to +13.8)
+     - +49.9
+     - +2.5 (-1.2 to +5.7)
    * - ``crd_return``
      - 8
-     - +114.8
-     - +16.5 (+0.2 to +18.3)
-     - +33.5
-     - +12.9 (+10.8 to +21.5)
+     - +163.3
+     - +15.7 (+6.9 to +17.3)
+     - +26.0
+     - +13.6 (+11.7 to +18.3)
    * - Ring inputs
      - 65
-     - +1,416.0
-     - +7.2 (-10.4 to +7.5)
-     - +21.1
-     - +5.0 (+4.5 to +6.0)
+     - +1,428.9
+     - +7.3 (-10.6 to +7.7)
+     - +21.4
+     - +4.8 (+4.3 to +5.9)
    * - Ring outputs
      - 66
-     - +2,126.8
-     - +3.1 (+1.9 to +8.2)
+     - +2,147.6
+     - +2.8 (+1.7 to +7.1)
      - +30.7
-     - +1.0 (+0.4 to +3.4)
+     - +1.2 (+0.6 to +3.1)
    * - Reset and scan inputs
      - 20
-     - -7.1
-     - +15.3 (+5.0 to +18.3)
-     - +23.4
-     - +14.1 (+5.0 to +20.8)
+     - +9.6
+     - +14.4 (+5.8 to +17.2)
+     - +24.3
+     - +15.0 (+4.9 to +20.9)
    * - ``scan_out``
      - 17
-     - +75.7
-     - +6.4 (+3.6 to +9.3)
-     - +51.3
-     - +2.8 (+1.6 to +4.1)
+     - +96.6
+     - +6.7 (+3.7 to +9.0)
+     - +50.0
+     - +1.9 (+0.7 to +2.9)
 
-No input reads more than 18.3 ps better at setup in the grade's models,
-and no ingress input more than 18.2 ps, so the excess of ``sq_data[12]``
-in 2.0 does not recur. Written from the router's extraction, as 2.0's
-views are, the same layout gave ingress inputs up to 22.9 ps better in
-the model (``sq_data[55]``), again on pin nets that the router's
-extraction reads at 0.80 to 0.87 times sign-off's load, and
-``crd_return`` up to 27.5 ps.
+No input reads more than 17.3 ps better at setup in the grade's models
+(``crd_return[6]``), and no ingress input more than 17.2 ps, so the excess
+of ``sq_data[12]`` in 2.0 does not recur. Written from the router's
+extraction, as 2.0's views are, the layout of S09 gave ingress inputs up
+to 22.9 ps better in the model (``sq_data[55]``), again on pin nets that
+the router's extraction reads at 0.80 to 0.87 times sign-off's load, and
+``crd_return`` up to 27.5 ps. That comparison was not repeated on the
+layout of S10. The one model that reads more than 2 ps worse than the
+layout is that of ``ring_out_ready``, by 10.6 ps of setup with over 1.4 ns
+left on both.
 
-At hold, the three inputs with the longest pin nets read the largest
-differences, 20.8 to 21.5 ps (``scan_in[11]``, ``crd_return[5]`` and
-``crd_return[2]``). Their pins carry 25.6 to 28.7 fF in the models,
-against 2.5 fF at the median input, and every input above 15 fF differs
-by at least 15.1 ps. The model lumps that wire into the pin, while
-sign-off drives the wire itself and finds a slow edge at its far end
-(126 ps at FF at the first buffer of ``crd_return[5]``).
+At hold, the inputs with the longest pin nets read the largest
+differences. ``scan_in[11]``, whose pin carries 28.9 fF in the fast model
+against 2.4 fF at the median input, differs by 20.9 ps, and
+``scan_in[7]`` (20.9 fF) and ``crd_return[2]`` (15.4 fF) by 18.3 ps. Each
+of the six inputs above 15 fF differs by at least 14.1 ps. The model lumps
+that wire into the pin, while sign-off drives the wire itself and finds a
+slow edge at its far end. On the layout of S09 that edge was 126 ps at FF
+at the first buffer of ``crd_return[5]``, whose pin then carried 26.1 fF.
 
-A parent that does not derate its clock tree therefore keeps 20 ps of
-setup and 22 ps of hold on every input against the grade's models. With
-the minimum delay of 0, the fast model shows at least 26.2 ps of hold at
-every input (``ring_in_data[16]``), so the hold rule leaves the parent 4.2
-ps of its own. The outputs read at most 12.7 ps better at setup and 6.6 ps
-at hold. ``scan_en`` reads +11.2 ps of setup in the slow model, where the
-layout of S09 misses by 7.1 ps (specification, section 19.5).
-``ring_in_data[62]`` has no arc, as in 2.0. No port arc starts or ends at
-a macro, so these figures are not estimates.
+No input differs by more than 17.3 ps at setup or 20.9 ps at hold. A
+parent that does not derate its clock tree therefore keeps 20 ps of setup
+and 22 ps of hold on every input against the grade's models, as on the
+layout of S09. With the minimum delay of 0, the fast model shows at least
+26.3 ps of hold at every input (``ring_in_data[56]``), so the hold rule
+leaves the parent 4.3 ps of its own. The outputs read at most 13.8 ps
+better at setup and 5.7 ps at hold. ``scan_en`` reads +26.4 ps of setup in
+the slow model and +9.6 ps on the layout, where the layout of S09 missed
+by 7.1 ps (specification, section 19.5). ``ring_in_data[62]`` has no arc,
+as in 2.0. No port arc starts or ends at a macro, so these figures are not
+estimates.
 
 12.7 Hand-off views
 -------------------
@@ -1409,7 +1417,7 @@ hold database into ``build/dispatcher_s64_g12/port_hold/views/``, with the
 grade's constraints, and the reports of section 12.6 into
 ``build/dispatcher_s64_g12/port_hold/reports/``. It needs the database
 that ``make g12-layout`` builds and adds no layout step of its own. The
-files are listed below with their sizes on the layout of S09.
+files are listed below with their sizes on the layout of S10.
 
 .. list-table::
    :header-rows: 1
@@ -1419,31 +1427,31 @@ files are listed below with their sizes on the layout of S09.
      - Size
      - Content, where it differs from section 11.6
    * - ``dispatcher.gds``
-     - 251.3 MB
+     - 253.2 MB
      -
    * - ``dispatcher.lef``
      - 118 kB
      -
    * - ``dispatcher_slow.lib``
-     - 1.93 MB
+     - 1.92 MB
      -
    * - ``dispatcher_fast.lib``
      - 1.91 MB
      -
    * - ``dispatcher.spef``
-     - 290.7 MB
+     - 294.5 MB
      - Sign-off's extraction, the file ``final.spef`` of the reports
    * - ``dispatcher.v``
      - 20.5 MB
      -
    * - ``dispatcher_physical.v``
-     - 67.9 MB
+     - 68.0 MB
      -
    * - ``dispatcher_func.sdc``
-     - 436 kB
+     - 474 kB
      - Budgets and bounds at 833 ps
    * - ``dispatcher_shift.sdc``
-     - 437 kB
+     - 474 kB
      - Bounds at 833 ps
    * - ``views_compare_slow.txt``, ``views_compare_fast.txt``
      - 38 kB each
@@ -1490,7 +1498,7 @@ parent must still make the changes listed below.
      - each word 1.2/1.1 times, for 13.33 ns ticks (section 12.3)
    * - ``clk`` pin capacitance at SS, mean arrival without driver
      - 16.80 fF, 224.0 ps
-     - 8.76 fF, 217.4 ps
+     - 8.86 fF, 215.6 ps
    * - Margins against the models, setup and hold on inputs
      - 38 ps on ingress and 32 ps on the other inputs, 20 ps
      - 20 ps, 22 ps

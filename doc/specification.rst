@@ -1854,6 +1854,16 @@ on ``VDD``, and 24 of 30 mutants caught. The grade's RTL is frozen at
 commit 34babc0, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
+The ``scan_en`` tree was then built from the pin down, with the ring
+branch on two roots, and the router's ECO stage moves a flop to LVT when
+its scan enable is within 32 ps of setup (run record "R17 Scan enable and
+input hold of the 1.2 GHz grade"). The bench gained stimulus for five of
+the six survivors, and the sixth is proved out of reach of any input
+(testbench description, section 7). M6 straps over the level 7 heap
+macros brought the drop to 1.71% on a layout of the old tree (run record
+"R16 Drop margin of the 1.2 GHz grade") but were not kept. The sign-off
+of record S10 gives the grade's figures.
+
 19.6 Units and settings of the grade
 ------------------------------------
 

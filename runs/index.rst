@@ -262,3 +262,12 @@ standard-cell area without taps and fill, in um2.
      - 55
      - 0
      - 22,356
+   * - `r18 <r18_views_sq_data12.rst>`_
+     - 4c1b6fb, views of 2.0 and of the grade against their layouts
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -

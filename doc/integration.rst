@@ -1152,12 +1152,11 @@ shorter than 2.0's, and the ``ring_clk`` flops are SDFHx4 LVT (run record
 "R14 Grade at 1.2 GHz: trial of 2.0 at 833 ps and fixes at the causes").
 ``make g12-views`` builds the grade's hand-off views (section 12.7).
 
-The power and drop figures of sections 12.4 and 12.8 come from the grade's
-first full pass (run record "S09 First full pass of the 1.2 GHz grade",
-commit 34babc0). The other figures of sections 12.5 to 12.8 that rest on
-the grade's layout come from the layout of the sign-off of record S10
-(commit 3dd7331), built identically at commit 9252f36, and from the views
-that ``make g12-views`` wrote from that layout.
+The figures of sections 12.4 to 12.8 that rest on the grade's layout come
+from the sign-off of record S10 (run record "S10 Sign-off of record of the
+1.2 GHz grade, empty clone", commit 3dd7331), whose layout was built
+identically at commit 9252f36, and from the views that ``make g12-views``
+wrote from that layout.
 
 12.2 Port budgets at both grades
 --------------------------------
@@ -1231,10 +1230,10 @@ estimates.
 
    * - Figure
      - 2.0 (S08)
-     - Grade (S09)
+     - Grade (S10)
    * - Power at TT on the sustained workload
      - 272.4 mW
-     - 306.8 mW, 234.7 mW of it in the macros
+     - 306.4 mW, 234.6 mW of it in the macros
    * - Current on each rail at 0.7 V
      - 389 mA
      - 438 mA
@@ -1243,7 +1242,7 @@ estimates.
      - 1.9%
    * - Static drop on ``VDD``
      - 1.94% (13.5 mV)
-     - 1.90% (13.3 mV)
+     - 1.898% (13.29 mV)
    * - Static drop on ``VSS``
      - 1.33%
      - 1.44% (10.1 mV)
@@ -1507,7 +1506,7 @@ parent must still make the changes listed below.
      - 0.10%
    * - Power at TT on the workload (estimate)
      - 272.4 mW
-     - 306.8 mW
+     - 306.4 mW
 
 The parent's clock tree must bring its port registers to the grade's mean
 arrival, since the port budgets count from it. The budgets keep their

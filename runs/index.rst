@@ -271,3 +271,12 @@ standard-cell area without taps and fill, in um2.
      -
      -
      -
+   * - `s10 <s10_g12_signoff.rst>`_
+     - 3dd7331, empty checkout, the grade's whole sign-off at four threads
+     - sign-off, PASS
+     - +9.6
+     - 0
+     - +9.5
+     - 55
+     - 0
+     - 22,360

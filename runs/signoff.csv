@@ -46,16 +46,16 @@ dispatcher_s64,timed_endpoints,133959
 dispatcher_s64,wire_length_um,1.33849e+06
 dispatcher_s64_g12,bench_ingress_cycles_per_descriptor,2
 dispatcher_s64_g12,bench_issue_cycles_per_descriptor,2
-dispatcher_s64_g12,cell_area_um2,22428.3
+dispatcher_s64_g12,cell_area_um2,22360.4
 dispatcher_s64_g12,core_area_um2,73591.4
 dispatcher_s64_g12,die_area_um2,75979
 dispatcher_s64_g12,excepted_endpoints,1426
 dispatcher_s64_g12,exceptions,7
-dispatcher_s64_g12,hold_slack_ns,0.009667
+dispatcher_s64_g12,hold_slack_ns,0.009537
 dispatcher_s64_g12,max_delays_ns,0.833
 dispatcher_s64_g12,period_ns,0.833
-dispatcher_s64_g12,power_mw,306.755
-dispatcher_s64_g12,setup_slack_ns,-0.007141
+dispatcher_s64_g12,power_mw,306.38
+dispatcher_s64_g12,setup_slack_ns,0.009599
 dispatcher_s64_g12,synth_cells,120203
 dispatcher_s64_g12,timed_endpoints,149359
-dispatcher_s64_g12,wire_length_um,1.43112e+06
+dispatcher_s64_g12,wire_length_um,1.43183e+06

@@ -157,29 +157,31 @@ RTL file list `rtl/g12/files.f` replaces the units that the grade changes,
 and its layout runs the derivative's stages with `flow/settings_g12.tcl`.
 The trial of 2.0 at 833 ps and the fixes at each path's cause are recorded
 in runs/r14_g12_trial_and_fixes.rst, the power grid in
-runs/r15_g12_power_grid.rst, and the first full pass S09 in
-runs/s09_g12_first_full_pass.rst. The grade is **not signed off**.
+runs/r15_g12_power_grid.rst and runs/r16_g12_drop_margin.rst, the first
+full pass S09 in runs/s09_g12_first_full_pass.rst, the scan enable tree
+and input hold in runs/r17_g12_scan_enable.rst, and the sign-off of
+record S10 in runs/s10_g12_signoff.rst. The grade is **signed off** by S10 (SIGNOFF PASS from an empty clone, nothing pending); release 2.1 is not built yet.
 
 <img src="doc/floorplan_g12.svg" alt="Placement of the 1.2 GHz grade by unit with macro outlines" width="400">
 
 The routed layout is in [doc/layout_g12.png](doc/layout_g12.png).
 
-| Target | Specification | Grade (S09, commit 34babc0) |
+| Target | Specification | Grade (S10, commit 3dd7331) |
 |---|---|---|
-| Clock `clk`, hold | 833 ps at SS with 5% OCV; SS and FF | setup -7.1 ps (`scan_en` into store flops, 1,066 ends), hold +9.7 ps |
-| Scan shift mode | 100 MHz, 17 chains | setup +405.9 ps; every chain shifts (own script) |
-| Input hold at FF | 15 ps on every input port, both modes (own script) | 21.1 ps |
-| Port setup after the hold rounds | within 16.7 ps of the start (own script) | 32.4 ps lost (`scan_in[16]`, shift), missed |
-| Ingress, issue and credit budgets | 542 ps and 376 ps in and out | +10.1 ps in, +47.9 ps issue out, +114.8 ps credit in |
+| Clock `clk`, hold | 833 ps at SS with 5% OCV; SS and FF | setup +9.6 ps (`scan_en`), +15.2 ps on other paths; hold +9.5 ps |
+| Scan shift mode | 100 MHz, 17 chains | setup +411.3 ps; every chain shifts (own script) |
+| Input hold at FF | 15 ps on every input port, both modes (own script) | 21.4 ps |
+| Port setup after the hold round | within 16.7 ps of the start (own script) | at most 0.7 ps lost |
+| Ingress, issue and credit budgets | 542 ps and 376 ps in and out | +15.2 ps in, +49.1 ps issue out, +163.3 ps credit in |
 | Throughput | at most 2.0 cycles per descriptor in and out | 2.0 and 2.0 |
-| Size | about 110,000 cells at 64 slots, at most 220,000 | 120,237 synthesized |
+| Size | about 110,000 cells at 64 slots, at most 220,000 | 120,203 synthesized |
 | Outline | 318.33 x 238.68 um, pins and feed points of 2.0 | unchanged (own script) |
-| Static IR drop | at most 1.9% per rail | 1.90% VDD, 1.44% VSS (estimate) |
-| SLVT share | at most 28% of instances | 11.0% (own script) |
-| Mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (80%), missed; control 17 of 20 |
-| Power | recomputed from the workload | 306.8 mW at TT (estimate) |
+| Static IR drop | at most 1.9% per rail | 1.898% VDD, 1.44% VSS (estimate) |
+| SLVT share | at most 28% of instances | 10.3% (own script) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%); control 17 of 20 (85%) |
+| Power | recomputed from the workload | 306.4 mW at TT (estimate) |
 
-S09 gave SIGNOFF FAIL on `slack` and `mutants`, with every other check passing; its sign-off took 76 minutes with at most 23.0 GB in use. The grade's RTL is frozen at commit 34babc0: a later
+S10 gave SIGNOFF PASS with every check passing and nothing pending; its sign-off took 66 minutes with at most 26.9 GB in use. The grade's RTL is frozen at commit 34babc0: a later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
@@ -192,7 +194,7 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift, then the ECO of 1.1, the failing cases of its checks and the equivalence of its netlist, then the derivative's bench, placement, floorplan check, early sign-off and the equivalence of its synthesized netlist, then the 1.2 GHz grade's bench, the failing cases of its pin check, its placement, floorplan check and early sign-off |
+| `make test` | The CI test: model tests, bench, mutants and coverage through sign-off, flow at full size through detailed routing and ECO, early sign-off, cell-list, floorplan and route checks, equivalence of the routed netlist, scan shift, then the ECO of 1.1, the failing cases of its checks and the equivalence of its netlist, then the derivative's bench, placement, floorplan check, early sign-off and the equivalence of its synthesized netlist, then the 1.2 GHz grade's bench, its drop-in tests against 2.0 with their planted faults, the proof of its slot compare, the failing cases of its pin check, its placement, floorplan check and early sign-off |
 | `make place` | Cell list, synthesis and layout through detailed placement |
 | `make final views picture` | Layout through routing, ECO and finishing to GDS, the hand-off views and the pictures |
 | `make signoff` | Release 1.0 from a clean checkout with the project's own checks and its whole sign-off, then the ECO with its own checks and sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`) |
@@ -213,6 +215,8 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 | `make g12-views` | The grade's hand-off views from its port hold database, the models' port timing in a parent wrapper and its difference from the layout's |
 | `make g12-class-paths`, `make g12-table-paths` | The grade's worst path of each path class, and of each step of the table loop, placed and routed |
 | `make g12-checks` | The grade's floorplan, route, port, cell list, scan, reset, equivalence and pin checks |
+| `make g12-dropin`, `make g12-dropin-long` | The grade and 2.0 in lockstep on random traffic, the open-batch table and the whole block, short with the planted faults, or long for the record |
+| `make g12-proof-slot` | The proof that the slot compare's surviving mutant needs two deadlines exactly 2^23 apart, and its failure without that assumption |
 | `make signoff-g12` | The grade from an empty build folder to its whole sign-off, alone at four threads |
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt
@@ -270,25 +274,29 @@ empty checkout, SIGNOFF PASS, nothing pending) and released as 2.0
 derivative come from S08 at commit 3b4900d. The 1.2 GHz grade changed
 shared flow scripts, each with a default that keeps the earlier levels as
 they were: releases 1.0, 1.1 and 2.0 rebuilt from an empty clone of
-commit 34babc0 gave S06's six MD5 sums and S08's final DEF
-(4e13a155a895903d9ff8ebec4cddb1f4) byte for byte.
+commit bff37f4 gave S06's six MD5 sums and S08's final DEF
+(4e13a155a895903d9ff8ebec4cddb1f4) byte for byte, and the grid script of
+R16, since taken out again, left their `2_pdn.def` unchanged.
 
-The 1.2 GHz grade `dispatcher_s64_g12` is not signed off. Its figures in
-this README come from S09 at commit 34babc0. Closed: the placement gate
-(+37.5 ps against -42 ps), the table loop, due compare, heap compares and
-issue paths of the trial (R14), the drop at 1.9% (1.90% on VDD, no
-margin), the pins and feed points of 2.0, the cell list and the bench at
-64 slots. Open, each a row of `signoff/pending`:
+The 1.2 GHz grade `dispatcher_s64_g12` is signed off by S10 (commit
+3dd7331, empty clone, SIGNOFF PASS, nothing pending), and its figures in
+this README come from S10. The own checks passed on the same build:
+floorplan, route, ports, cell list, scan shift, reset, equivalence and
+the pins and feed points of 2.0. The drop-in tests compare the grade with
+2.0 at the table and at the block's ports (specification, section 19.7).
+Open or noted:
 
-- Setup in function mode misses by 7.1 ps on `scan_en` into `clk` flops
-  (1,066 ends), through the `clk` branch of its planned tree (S09).
-- The locked bench catches 24 of 30 mutants of the grade's RTL (at least
-  85% asked); four survivors lie in its new tree compares, which no bench
-  run drives with deadlines equal in their upper bits.
-- The router's ECO stage ends at -1.6 ps on the same paths.
-- The input hold buffer on `scan_in[16]` costs 34.8 ps of shift setup,
-  beyond the own bound of 16.7 ps; `scan_en` shows there as -7.1 ps.
-- Hand-off views, the sign-off of record and release 2.1 are not built.
+- The lock check compares the bench with its locked copy. The grade's
+  bench additions changed `tb/dispatcher_env.sv` and
+  `tb/dispatcher_tb_pkg.sv`, so the lock check of every level fails in a
+  working tree beside the locked files until that copy is renewed. It is
+  not applicable in an empty clone, as in S10.
+- The static drop on `VDD` is 1.898% against 1.9%. M6 straps over the
+  level 7 heap macros read 1.71% on another layout (R16), but the one
+  sign-off attempt that carried them read -5.4 ps at the router's ECO
+  stage on `scan_en`, and they were taken out again.
+- One mutant survivor of 30 is proved out of reach; control survivor 92
+  has no stimulus yet.
+- Release 2.1 is not built; the views are built by `make g12-views`.
 - Layout results move by 10 to 40 ps between runs of nearly equal input
-  (R14, section 8): a net rename alone moved the router's ECO stage from
-  +4.2 to -1.6 ps.
+  (R14, section 8; R16, section 7).

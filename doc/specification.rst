@@ -1862,7 +1862,10 @@ the six survivors, and the sixth is proved out of reach of any input
 (testbench description, section 7). M6 straps over the level 7 heap
 macros brought the drop to 1.71% on a layout of the old tree (run record
 "R16 Drop margin of the 1.2 GHz grade") but were not kept. The sign-off
-of record S10 gives the grade's figures.
+of record (run record "S10 Sign-off of record of the 1.2 GHz grade, empty
+clone", commit 3dd7331) passed every check, with setup at +9.6 ps on
+``scan_en``, hold at +9.5 ps, a drop of 1.898% on ``VDD`` and 29 of 30
+mutants caught.
 
 19.6 Units and settings of the grade
 ------------------------------------

@@ -159,7 +159,7 @@ port timing of the final layout, function mode at SS).
 
 An LVT scan flop leaks 2.56 nW at TT against 0.27 nW at RVT (Liberty), so
 the 8,652 moves cost about 20 uW against 4.84 mW of leakage at TT in S09.
-S10 gives the leakage of the signed-off layout.
+S10 read 4.810 mW of leakage at TT for the block, against 4.836 mW in S09.
 
 4 Input hold
 ------------
@@ -184,8 +184,8 @@ negative slack that counts from no end (``ring_in_data[62]``, -2,555 ps).
 5 Not run or not met
 --------------------
 
-* The layout of the last row of section 3 was not signed off; S10 signs
-  off the grade with the grid change of R16 on top.
+* The layout of the last row of section 3 is the layout of S10 (same
+  final DEF), which signed it off with +9.6 ps on ``scan_en``.
 * The class script was run on S09's layout only.
 * The tree held whole was judged at the clock tree stage only.
 * The root of the ``clk`` branch was sized down to BUFx6f by repair; holding

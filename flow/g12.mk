@@ -35,19 +35,28 @@ g12-%:
 
 # The function is that of release 2.0, so the bench is the derivative's:
 # the bench of 1.1 with the cases that only 64 slots reach, patched into a
-# copy. The clock is the grade's.
+# copy. The grade's own patches (tb/g12) add the stimulus and checks that
+# its mutant survivors called for (tb/README.rst, section 7), inside the
+# existing runs. The clock is the grade's.
 G12_SRC        := $(G12_RUN)/src
 G12_BENCH      := $(G12_SRC)/tb/dispatcher_env.sv
+G12_BENCH_PKG  := $(G12_SRC)/tb/dispatcher_tb_pkg.sv
 G12_DESIGN     := $(G12_SRC)/design.json
 
-$(G12_BENCH): tb/dispatcher_env.sv eco/bench_append_depth.patch tb/s64/bench_slots.patch
+$(G12_BENCH): tb/dispatcher_env.sv eco/bench_append_depth.patch tb/s64/bench_slots.patch tb/g12/bench_survivors.patch
 	@mkdir -p $(@D)
 	patch --quiet -o - tb/dispatcher_env.sv eco/bench_append_depth.patch > $@.eco
-	patch --quiet -o - $@.eco tb/s64/bench_slots.patch > $@
+	patch --quiet -o - $@.eco tb/s64/bench_slots.patch > $@.s64
+	patch --quiet -o - $@.s64 tb/g12/bench_survivors.patch > $@
 
-$(G12_DESIGN): design.json rtl/g12/files.f flow/level_design.py $(G12_BENCH) tb/s64/slot_runs.sv
+$(G12_BENCH_PKG): tb/dispatcher_tb_pkg.sv tb/g12/bench_survivors_pkg.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - tb/dispatcher_tb_pkg.sv tb/g12/bench_survivors_pkg.patch > $@
+
+$(G12_DESIGN): design.json rtl/g12/files.f flow/level_design.py $(G12_BENCH) $(G12_BENCH_PKG) tb/s64/slot_runs.sv
 	python3 flow/level_design.py --design design.json --files rtl/g12/files.f \
-	  --bench tb/dispatcher_env.sv=$(G12_BENCH) --bench-define BENCH_OPEN_SLOTS=64 --bench-inc tb/s64 \
+	  --bench tb/dispatcher_env.sv=$(G12_BENCH) --bench tb/dispatcher_tb_pkg.sv=$(G12_BENCH_PKG) \
+	  --bench-define BENCH_OPEN_SLOTS=64 --bench-inc tb/s64 \
 	  --clock clk=0.833 --sdc constraints/g12/func.sdc --out $@
 
 g12-bench: $(G12_DESIGN)

@@ -4,11 +4,6 @@
 
 `timescale 1ns/1ps
 
-// Open-batch slots of the design under test, 16 unless the build says
-`ifndef BENCH_OPEN_SLOTS
-`define BENCH_OPEN_SLOTS 16
-`endif
-
 module dispatcher_env
   import dispatcher_pkg::*;
   import dispatcher_tb_pkg::*;
@@ -944,24 +939,6 @@ module dispatcher_env
         end
       join
     end
-
-    // ring_out held low until the returned frames back up into the first
-    // node, so that ring_rst_n finds a frame in every stage
-    ring_ready_pct = 0;
-    for (int i = 0; i < 16; i++) ring_check(REG_BUDGET_BASE + i);
-    ring_cycles(40);
-    #1.1 ring_rst_n = 0;
-    ring_cycles(RING_SYNC_CYCLES + 1);
-    ring_q.delete();
-    ring_ready_pct = 100;
-    id = ring_post(0, REG_MAX_BATCH, 0, RK_CHECK);
-    ring_cycles(12);
-    #0.7 ring_rst_n = 1;
-    ring_wait(id);
-    if (!ring_status.exists(id) || ring_status[id] != 1)
-      sb.fail("ring_reset", "frame held across the end of ring_rst_n after a full ring was not served");
-    check_registers(31);
-
     drain("ring reset");
     check_counters("ring reset");
     $display("SUMMARY %s: ring frames sent %0d, served %0d, lost in resets %0d", test, ring_sent, ring_served, ring_lost);
@@ -1001,90 +978,7 @@ module dispatcher_env
       stream(8, 1);
     end
     drain("eight per tick");
-
-    // an odd close margin in class 1
-    due_odd_margin();
     check_counters("due");
-  endtask
-
-  // Four class 1 keys in turn, one arrival every two cycles, all with a
-  // budget of one tick above an odd close margin. A batch becomes due in
-  // the first tick in which its deadline less the class time is at most
-  // the margin, and it is CLOSING at most three cycles later. The first
-  // arrival stamped with that class time shows when the tick came, so a
-  // member whose beat 1 came two or more cycles after that arrival's
-  // cannot have joined the batch.
-  localparam int ODD_MARGIN = 5;
-
-  int  odd_serials[$];
-  int  odd_batches[$][$];
-  int  odd_current[$];
-  bit  odd_watch;
-
-  initial odd_watch = 0;
-
-  always @(posedge clk) begin
-    if (odd_watch && phase == 0 && iss_valid && iss_beat && iss_class == 2'd1) begin
-      odd_current.push_back(int'(iss_data[95:64]));
-      if (iss_batch_end) begin
-        odd_batches.push_back(odd_current);
-        odd_current.delete();
-      end
-    end
-  end
-
-  task automatic due_odd_margin();
-    int budget;
-    int first;
-    int first_cycle;
-    int latest;
-    int stamp;
-    int deadline;
-    budget = ODD_MARGIN + 1;
-    latest = -NEVER;
-    ring_write(REG_MAX_BATCH, 8);
-    set_margins(16);
-    ring_write(REG_MARGIN_BASE + 1, ODD_MARGIN);
-    set_budget(7, 1, budget);
-    ring_flush();
-    keys.delete();
-    for (int k = 0; k < 4; k++) keys.push_back('{cls: 1, alg: k, dict: 16'h6800 + k});
-    odd_serials.delete();
-    odd_batches.delete();
-    odd_current.delete();
-    odd_watch = 1;
-    for (int i = 0; i < 600; i++) begin
-      while (src_q.size() >= 4) @(posedge clk);
-      odd_serials.push_back(serial_next);
-      push_key(i % 4, 7);
-    end
-    drain("odd close margin");
-    odd_watch = 0;
-    set_margins(16);
-    ring_flush();
-
-    foreach (odd_batches[b]) begin
-      deadline = sb.descs[odd_batches[b][0]].deadline;
-      foreach (odd_batches[b][j])
-        if (sdiff24(sb.descs[odd_batches[b][j]].deadline, deadline) < 0) deadline = sb.descs[odd_batches[b][j]].deadline;
-
-      // first arrival stamped with a class time within the margin
-      first = -1;
-      foreach (odd_serials[i]) begin
-        stamp = sb.descs[odd_serials[i]].deadline - budget;
-        if (first < 0 && sdiff24(deadline, stamp) <= ODD_MARGIN) first = odd_serials[i];
-      end
-      if (first < 0) continue;
-      first_cycle = sb.descs[first].t_b1;
-      foreach (odd_batches[b][j]) begin
-        if (sb.descs[odd_batches[b][j]].t_b1 - first_cycle > latest) latest = sb.descs[odd_batches[b][j]].t_b1 - first_cycle;
-        if (sb.descs[odd_batches[b][j]].t_b1 >= first_cycle + 2)
-          sb.fail("due_margin", $sformatf("descriptor %0d (beat 1 at cycle %0d) joined a batch with deadline %0d, due from the class time of descriptor %0d (beat 1 at cycle %0d), margin %0d",
-                                          odd_batches[b][j], sb.descs[odd_batches[b][j]].t_b1, deadline, first, first_cycle, ODD_MARGIN));
-      end
-    end
-    $display("SUMMARY %s: odd close margin: %0d class 1 batches checked against their due tick, latest member %0d cycles after the first arrival stamped within the margin",
-             test, odd_batches.size(), latest);
   endtask
 
   // credits stopped until ingress stalls, then released
@@ -1267,52 +1161,7 @@ module dispatcher_env
     stream(800, 0);
     set_credits(CREDIT_PROMPT);
     drain("low credit limits", 12000);
-
-    // an earlier member joins a batch in every slot index
-    slot_deadline_sweep();
     check_counters("capacity");
-  endtask
-
-  // Slots 0 to s-1 hold OPEN class 3 batches with a far deadline, so that a
-  // new key opens slot s. Its batch takes a member with a deadline near
-  // 0x47F00 and then one near 0x08000, which must become the batch deadline.
-  // The two deadlines are equal in bits 23 to 20 and 17 to 16 and ordered
-  // the other way in bits 15 to 0. A batch of the next key, with its
-  // deadline near 0x28000, must leave after it. Both close by size and wait
-  // for credits, and a class 3 batch then takes slot s. The sweep stops
-  // while at least three slots are FREE, so that no batch is evicted.
-  task automatic slot_deadline_sweep();
-    int base;
-    for (int e = 0; e < 8; e++) ring_write(REG_CREDIT_BASE + e, 16);
-    ring_write(REG_CAP_MASK_BASE + 9, 8'h01);
-    ring_write(REG_MAX_BATCH, 2);
-    base = 32'h0_8000 - sb.now_at(cyc);
-    set_budget(30, 0, base + 32'h3_ff00);
-    set_budget(31, 0, base);
-    set_budget(32, 0, base + 32'h2_0000);
-    set_budget(33, 3, 20000);
-    ring_flush();
-    credit_mode[0] = CREDIT_HOLD;
-    for (int s = 0; s < `BENCH_OPEN_SLOTS - 5; s++) begin
-      push_desc(30, 0, 9, 16'he000 + s);
-      push_desc(31, 0, 9, 16'he000 + s);
-      push_desc(32, 0, 9, 16'he800 + s);
-      push_desc(32, 0, 9, 16'he800 + s);
-      wait_source();
-      cycles(24);
-      push_desc(33, 3, 10, 16'hef00 + s);
-      wait_source();
-      cycles(12);
-    end
-    cycles(600);
-    ring_write(REG_MARGIN_BASE + 3, 16'hffff);
-    ring_flush();
-    credit_mode[0] = CREDIT_PROMPT;
-    drain("an earlier member in every slot", 12000);
-    ring_write(REG_MARGIN_BASE + 3, 16);
-    ring_write(REG_CAP_MASK_BASE + 9, 8'hff);
-    ring_write(REG_MAX_BATCH, 8);
-    ring_flush();
   endtask
 
   // budgets at both ends of their range
@@ -1359,112 +1208,6 @@ module dispatcher_env
     drain("budgets");
     check_counters("budgets");
     $display("SUMMARY %s: the time base wraps after 2^24 ticks, beyond a run; budgets 0 and 2^22-1 checked", test);
-
-    // class time stopped by the wrap rule
-    class_time_hold();
-  endtask
-
-  // Every class holds a front batch B whose engine has no credit. A ring
-  // write then loads now with a value V about 2^22 - 2 ticks after the
-  // earliest deadline B can have, so that the class time of each class
-  // advances g times from V, until it lies exactly 2^22 - 2 ticks after
-  // its front, and then stops. Probes stamped 8 and 16 ticks after the load
-  // wait behind B, and their deadlines give the class time. The write meets
-  // held batches, whose order across the load the interface leaves free,
-  // so it is made once, and a reset of the clk domain ends the phase and
-  // brings now back to the bench's own time base.
-  localparam int HOLD_TENANT  = 40;
-  localparam int PROBE_TENANT = 41;
-  localparam int HOLD_BUDGET  = 100;
-  localparam int PROBE_BUDGET = 50;
-  localparam int HOLD_ENGINE  = 7;
-
-  task automatic class_time_hold();
-    int front[4];
-    int probes[4][$];
-    int earliest;
-    int value;
-    int id;
-    int distance;
-    int advances;
-    int stamp;
-
-    // the filler takes the one credit of the hold engine
-    ring_write(REG_MAX_BATCH, 1);
-    ring_write(REG_CREDIT_BASE + HOLD_ENGINE, 1);
-    ring_write(REG_CAP_MASK_BASE + 11, 1 << HOLD_ENGINE);
-    ring_write(REG_CAP_MASK_BASE + 12, 8'h40);
-    for (int c = 0; c < 4; c++) begin
-      set_budget(HOLD_TENANT, c, HOLD_BUDGET);
-      set_budget(PROBE_TENANT, c, PROBE_BUDGET);
-    end
-    ring_flush();
-    credit_mode[HOLD_ENGINE] = CREDIT_HOLD;
-    push_desc(HOLD_TENANT, 3, 11, 16'hf000);
-    wait_source();
-    cycles(60);
-
-    // one held front in every class
-    earliest = NEVER;
-    for (int c = 0; c < 4; c++) begin
-      front[c] = serial_next;
-      push_desc(HOLD_TENANT, c, 11, 16'hf001 + c);
-    end
-    wait_source();
-    cycles(60);
-    for (int c = 0; c < 4; c++)
-      if (sb.now_at(sb.descs[front[c]].t_b1) - 1 < earliest) earliest = sb.now_at(sb.descs[front[c]].t_b1) - 1;
-    value = (earliest + HOLD_BUDGET + (1 << 22) - 2) & 24'hff_ffff;
-
-    // load now, then probe every class twice
-    id = ring_post(1, REG_STATUS_BASE + 7, value, RK_RAW);
-    ring_wait(id);
-    for (int round = 0; round < 2; round++) begin
-      cycles(8 * TICK_CYCLES);
-      for (int c = 0; c < 4; c++) begin
-        probes[c].push_back(serial_next);
-        sb.stamped_after_load[serial_next] = 1;
-        push_desc(PROBE_TENANT, c, 12, 16'hf010 + c);
-      end
-      wait_source();
-    end
-    cycles(2 * TICK_CYCLES);
-
-    ring_write(REG_CREDIT_BASE + HOLD_ENGINE, 16);
-    ring_flush();
-    credit_mode[HOLD_ENGINE] = CREDIT_PROMPT;
-    drain("class time held", 4000);
-
-    // class time g ticks after the load, or one tick after it where g <= 0
-    // and a tick fell in the cycle after the load
-    for (int c = 0; c < 4; c++) begin
-      distance = int'(24'(value - sb.descs[front[c]].deadline));
-      advances = (1 << 22) - 2 - distance;
-      if (advances < 0) advances = 0;
-      foreach (probes[c][i]) begin
-        stamp = int'(24'(sb.descs[probes[c][i]].deadline - PROBE_BUDGET - value));
-        if (!(stamp == advances || (stamp == 1 && (1 << 22) - 2 - distance <= 0)))
-          sb.fail("class_time_hold", $sformatf("class %0d: probe %0d stamped %0d ticks after the load of now to %06h, front %06h, %0d expected",
-                                               c, probes[c][i], stamp, value, sb.descs[front[c]].deadline, advances));
-      end
-      $display("SUMMARY %s: class %0d: front %06h, now loaded with %06h, class time stopped %0d ticks later", test, c,
-               sb.descs[front[c]].deadline, value, advances);
-    end
-
-    // rst_n brings now back to the bench's time base
-    #(period_ns * 0.4) rst_n = 0;
-    cycles(SYNC_CYCLES + 1);
-    credit_noise = 1;
-    cycles(40);
-    #(period_ns * 0.6) rst_n = 1;
-    cycles(SWEEP_CYCLES - 8);
-    credit_noise = 0;
-    wait_ready();
-    tenants = '{0, 1, 2, 3};
-    make_keys(8, 4'b1111, 16'hf100);
-    stream(200, 0);
-    drain("after the hold");
-    check_counters("after the hold");
   endtask
 
   // malformed beat framing
@@ -1535,36 +1278,7 @@ module dispatcher_env
     wait_source();
     measure("replace traffic", t0 + 300, cyc - 8, 0, 1);
     drain("deep heap", 12000);
-
-    // deadlines equal in bits 23 to 20 on both sides of 0x40000
-    heap_straddle(32'h04_0000, 700, 200);
     check_counters("heap");
-  endtask
-
-  // Batches of one in every class, with deadlines spread around point, so
-  // that the compares of the heaps meet entries that are equal above a
-  // boundary bit and ordered the other way below it. The heaps fill while
-  // every engine holds its one credit, so that each entry is certain to be
-  // closing long before it leaves.
-  task automatic heap_straddle(int point, int spread, int fill);
-    int base;
-    ring_write(REG_MAX_BATCH, 1);
-    base = point - sb.now_at(cyc) - 8;
-    for (int t = 0; t < 8; t++)
-      for (int c = 0; c < 4; c++) set_budget(t, c, base + spread * (2 * t - 7));
-    for (int e = 0; e < 8; e++) ring_write(REG_CREDIT_BASE + e, 1);
-    ring_flush();
-    set_credits(CREDIT_HOLD);
-    for (int i = 0; i < fill; i++) begin
-      while (src_q.size() >= 4) @(posedge clk);
-      push_desc(urange(0, 7), i % 4, 2, 16'hc100);
-    end
-    wait_source();
-    cycles(600);
-    for (int e = 0; e < 8; e++) ring_write(REG_CREDIT_BASE + e, 16);
-    ring_flush();
-    set_credits(CREDIT_PROMPT);
-    drain("deadlines across a boundary", 12000);
   endtask
 
   // ==========================================================================

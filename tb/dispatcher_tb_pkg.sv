@@ -324,10 +324,6 @@ package dispatcher_tb_pkg;
     int     order_skipped;
     int     deadline_offsets[3];
 
-    // descriptors stamped after a ring load of now, whose deadlines the run
-    // that loaded it checks against its own class time
-    bit     stamped_after_load[int];
-
     // throughput
     int accept_times[$];
     int issue_times[$];
@@ -553,7 +549,7 @@ package dispatcher_tb_pkg;
           deadline_offsets[off + 1]++;
         end
       end
-      if (!ok && !stamped_after_load.exists(serial))
+      if (!ok)
         fail("deadline", $sformatf("cycle %0d: descriptor %0d (tenant %0d class %0d, beat 1 at cycle %0d, now %0d, budget %0d) has iss_deadline %0d, expected %0d +-1",
                                    t, serial, descs[serial].tenant, descs[serial].cls, descs[serial].t_b1, base,
                                    descs[serial].budget[0], deadline, (base + descs[serial].budget[0]) & 24'hffffff));

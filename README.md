@@ -212,6 +212,7 @@ and their versions are described in [tools/README.rst](tools/README.rst).
 | `make signoff-s64` | The derivative from an empty build folder to its whole sign-off, alone at four threads |
 | `tb/s64/run.sh` | Every run of the derivative's bench in Verilator |
 | `make g12-place`, `make g12-layout` | The 1.2 GHz grade through placement, or through routing, input hold rounds, GDS and pictures (any main target as `g12-TARGET`) |
+| `make g12-bench` | The grade's design description and bench: the derivative's bench with the grade's patches of `tb/g12/` for its mutant survivors, in copies in its build folder |
 | `make g12-views` | The grade's hand-off views from its port hold database, the models' port timing in a parent wrapper and its difference from the layout's |
 | `make g12-class-paths`, `make g12-table-paths` | The grade's worst path of each path class, and of each step of the table loop, placed and routed |
 | `make g12-checks` | The grade's floorplan, route, port, cell list, scan, reset, equivalence and pin checks |
@@ -286,11 +287,10 @@ the pins and feed points of 2.0. The drop-in tests compare the grade with
 2.0 at the table and at the block's ports (specification, section 19.7).
 Open or noted:
 
-- The lock check compares the bench with its locked copy. The grade's
-  bench additions changed `tb/dispatcher_env.sv` and
-  `tb/dispatcher_tb_pkg.sv`, so the lock check of every level fails in a
-  working tree beside the locked files until that copy is renewed. It is
-  not applicable in an empty clone, as in S10.
+- The grade's bench additions for its mutant survivors are patches of its
+  own (`tb/g12/`), applied to copies of the bench in its build folder; the
+  bench files of `tb/` equal their locked copies, and the lock check
+  passes. The grade's bench is byte for byte the one S10 ran.
 - The static drop on `VDD` is 1.898% against 1.9%. M6 straps over the
   level 7 heap macros read 1.71% on another layout (R16), but the one
   sign-off attempt that carried them read -5.4 ps at the router's ECO

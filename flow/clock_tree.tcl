@@ -280,31 +280,6 @@ proc new_tree_cell {name master x y} {
   return $inst
 }
 
-# A level may put repeaters on the long edges of that tree, one every
-# scan_repeat_distance um along the edge's L from its driver, x first.
-proc connect_child {branch child net from_x from_y} {
-  global scan_repeat_distance scan_repeat_buffer repeat_count block
-  lassign $child iterm x y
-  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
-  set step   [expr {$scan_repeat_distance * [$block getDefUnits]}]
-  set count  [expr {$step > 0 ? int(ceil(double($length) / $step)) - 1 : 0}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / ($count + 1)}]
-    set dx    [expr {abs($x - $from_x)}]
-    if {$along <= $dx} {
-      set rx [expr {$from_x + ($x >= $from_x ? $along : -$along)}]
-      set ry $from_y
-    } else {
-      set rx $x
-      set ry [expr {$from_y + ($y >= $from_y ? 1 : -1) * ($along - $dx)}]
-    }
-    set inst [new_tree_cell scan_en_${branch}_rep_[incr repeat_count] $scan_repeat_buffer $rx $ry]
-    [$inst findITerm A] connect $net
-    set net [[$inst findITerm Y] getNet]
-  }
-  $iterm connect $net
-}
-
 proc spread_node {branch points from_x from_y branching} {
   global spread_count scan_node_buffer
   set xs [lmap point $points {lindex $point 1}]
@@ -319,7 +294,7 @@ proc spread_node {branch points from_x from_y branching} {
   set inst [new_tree_cell scan_en_${branch}_node_[incr spread_count] $scan_node_buffer $x $y]
   set out  [[$inst findITerm Y] getNet]
   foreach child $children {
-    connect_child $branch $child $out $x $y
+    [lindex $child 0] connect $out
   }
   return [list [$inst findITerm A] $x $y]
 }
@@ -358,7 +333,7 @@ proc spread_tree {branch root points leaf_size branching leaf_cell} {
     set children [lmap group [split_groups $leaves $limit] {spread_node $branch $group $x $y $branching}]
   }
   foreach child $children {
-    connect_child $branch $child $net $x $y
+    [lindex $child 0] connect $net
   }
   puts "clock_tree: scan_en $branch spread, $index leaves, $spread_count cells above them"
 }
@@ -434,7 +409,6 @@ if {$scan_ring_leaf_flops > 0} {
 if {$scan_tree_spread} {
   # Repair may buffer and size the cells above the leaves.
   set spread_cells {}
-  set repeat_count 0
   spread_tree clk [$block findInst scan_en_clk_root] [net_points $clk_net] $scan_clk_leaf_flops \
     $scan_clk_branching $scan_leaf_buffer
   if {$scan_gate_branch} {
@@ -444,21 +418,6 @@ if {$scan_tree_spread} {
   set held [lsearch -all -inline -glob $spread_cells scan_en_*_L0_*]
   set_dont_touch [get_cells $held]
   set_dont_touch [get_nets [lmap name $held {string cat $name _net}]]
-  # With repeaters the tree above the leaves is held from this stage's
-  # repair too, whose estimate before routing buffers its edges anew; the
-  # routing stages may size and buffer it.
-  if {$scan_repeat_distance > 0} {
-    puts "clock_tree: $repeat_count repeaters on the spread trees of scan_en"
-    set upper [lsearch -all -inline -not -glob $spread_cells scan_en_*_L0_*]
-    set roots [list scan_en_clk_root]
-    set root_nets [list scan_en_clk]
-    if {$scan_gate_branch} {
-      lappend roots scan_en_gate_root
-      lappend root_nets scan_en_gate
-    }
-    set_dont_touch [get_cells [concat $roots $upper]]
-    set_dont_touch [get_nets [concat $root_nets [lmap name $upper {string cat $name _net}]]]
-  }
 } elseif {$scan_clk_leaf_flops > 0} {
   set built [enable_tree clk $clk_net [net_points $clk_net] $scan_clk_leaf_flops $scan_clk_branching \
     $scan_leaf_buffer $scan_node_buffer]

@@ -100,52 +100,6 @@ proc read_checkpoint {def {corners {}} {tree_built 0}} {
   }
 }
 
-# The tree of scan_en: every buffer and inverter reached from the pin's net
-# through such cells, and the nets that they drive. Returns the cells, and
-# the nets above the leaves (those not driven by a leaf cell, *_L0_*).
-proc scan_tree {} {
-  set block [ord::get_db_block]
-  set pin   [$block findBTerm scan_en]
-  if {$pin eq "NULL"} {
-    return [list {} {} {}]
-  }
-  set nets  [list [$pin getNet]]
-  set cells {}
-  set names {}
-  set trunk {}
-  while {[llength $nets]} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend names [$net getName]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-      lappend cells [$inst getName]
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend nets [$out getNet]
-          if {![string match scan_en_*_L0_* [$inst getName]]} {
-            lappend trunk [[$out getNet] getName]
-          }
-        }
-      }
-    }
-  }
-  return [list $cells $names $trunk]
-}
-
-# A level may hold the whole tree of scan_en at a stage, so that the stage's
-# repair neither buffers nor sizes it anew.
-proc hold_scan_tree {stage} {
-  global scan_tree_hold_stages
-  if {[lsearch -exact $scan_tree_hold_stages $stage] < 0} return
-  lassign [scan_tree] cells names
-  set_dont_touch [get_cells $cells]
-  set_dont_touch [get_nets $names]
-  puts "hold_scan_tree: $stage holds [llength $cells] cells and [llength $names] nets of scan_en"
-}
-
 # Removed cells have no Liberty here; the rest of the list is barred.
 proc apply_dont_use {} {
   foreach pattern [lines_of $::env(DONT_USE)] {
@@ -192,18 +146,6 @@ proc route_setup {} {
   set_wire_rc -clock -layer $clock_wire_layer
   foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
-  }
-
-  # A level may route the nets of scan_en's tree above its leaves on upper
-  # layers, whose wires are faster; buffers that repair puts on them take
-  # the range over.
-  global scan_trunk_layers
-  if {$scan_trunk_layers ne ""} {
-    set trunk [lindex [scan_tree] 2]
-    if {[llength $trunk]} {
-      set_net_routing -layers $scan_trunk_layers [get_nets $trunk]
-    }
-    puts "route_setup: [llength $trunk] nets of scan_en's tree on $scan_trunk_layers"
   }
 }
 

@@ -52,8 +52,6 @@ if {$eco_flop_lvt_margin ne ""} {
 # Repair, route and extract in rounds
 # ----------------------------------------------------------------------------
 
-hold_scan_tree eco
-
 # Each round repairs on extracted wires, routes the touched nets again and
 # is taken back if it loses.
 repair_routed_timing \
@@ -61,8 +59,7 @@ repair_routed_timing \
   -setup_margin $eco_setup_margin \
   -hold_margin  $eco_hold_margin \
   -extract_args [list -ext_model_file $rules] \
-  -route_args   [list -droute_time_limit $eco_route_seconds] \
-  {*}$eco_repair_flags
+  -route_args   [list -droute_time_limit $eco_route_seconds]
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage 10_eco $timing_corners

@@ -25,7 +25,6 @@ report_stage 8_route $timing_corners
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-hold_scan_tree global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

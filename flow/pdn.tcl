@@ -59,21 +59,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m9_cut_pitch
 # keep four rows, since where a strap ends under M8 the V6 array loses a row
 # that the V7 array keeps, and its end cuts then lack their M7 enclosure.
 proc macro_grid {cell width pitch} {
-  global macro_grid_halo stack_cut_pitch macro_stack_rows
-  define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE -halo $macro_grid_halo
-  macro_m5_straps $cell [[ord::get_db] findMaster $cell] $width $pitch
-  add_pdn_connect -grid $cell -layers {M4 M5}
-  add_pdn_connect -grid $cell -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $macro_stack_rows
-}
-
-proc macro_m5_straps {grid master width pitch} {
-  global dbu m5_spacing
+  global dbu m5_spacing macro_grid_halo stack_cut_pitch macro_stack_rows
+  set master [[ord::get_db] findMaster $cell]
   set middle [expr {[$master getWidth] / 2.0 / $dbu}]
   set reach  [expr {$middle - [pin_inset $master] - $width - $m5_spacing / 2.0}]
   set side   [expr {int(floor($reach / $pitch))}]
   set offset [expr {$middle - $side * $pitch - ($width + $m5_spacing) / 2.0}]
-  add_pdn_stripe -grid $grid -layer M5 -width $width -spacing $m5_spacing -pitch $pitch -offset $offset \
+  define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE -halo $macro_grid_halo
+  add_pdn_stripe -grid $cell -layer M5 -width $width -spacing $m5_spacing -pitch $pitch -offset $offset \
     -number_of_straps [expr {2 * $side + 1}]
+  add_pdn_connect -grid $cell -layers {M4 M5}
+  add_pdn_connect -grid $cell -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $macro_stack_rows
 }
 
 # Distance from the macro's left edge to the start of its M4 supply pins
@@ -91,48 +87,6 @@ proc pin_inset {master} {
     }
   }
   expr {double($inset) / $dbu}
-}
-
-# Single macros of a level that also get an M6 strap under each VDD M8
-# strap, tied to it over the macro's width: instance name and strap width
-# (um). Their grids go ahead of the grids by cell, which then warn that
-# these instances are taken. The V6 and V7 cuts stand alone on every
-# second M7 track, each with an M7 pad of its own, because one array leaves
-# an M7 pad as wide as the macro, and the deck allows 640 nm at most. M7
-# signals keep the tracks between the cuts.
-if {![info exists macro_m6_straps]} {
-  set macro_m6_straps {}
-}
-foreach {cell width pitch} $macro_straps {
-  dict set cell_m5_straps $cell [list $width $pitch]
-}
-set first_vdd_m8 [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu) + $m8_offset + $m8_pitch / 2.0}]
-set m6_grids 0
-foreach {name m6_width} $macro_m6_straps {
-  set instance {}
-  foreach candidate [[ord::get_db_block] getInsts] {
-    if {[string map {\\ {}} [$candidate getName]] eq $name} {
-      set instance $candidate
-    }
-  }
-  if {$instance eq ""} {
-    error "pdn: no instance $name for macro_m6_straps"
-  }
-  set master [$instance getMaster]
-  set bottom [expr {[lindex [$instance getLocation] 1] / double($dbu)}]
-  set first_row [expr {$first_vdd_m8 + ceil(($bottom - $first_vdd_m8) / $m8_pitch) * $m8_pitch}]
-  set grid m6_grid_[incr m6_grids]
-  regsub -all {[][\\.*+?(){}|^$]} [$instance getName] {\\&} pattern
-  set pattern "^$pattern\$"
-
-  define_pdn_grid -name $grid -macro -instances [list $pattern] -voltage_domains CORE -halo $macro_grid_halo
-  macro_m5_straps $grid $master {*}[dict get $cell_m5_straps [$master getName]]
-  add_pdn_stripe -grid $grid -layer M6 -width $m6_width -pitch $m8_pitch -offset [expr {$first_row - $bottom}] -nets {VDD} \
-    -extend_to_boundary
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-  add_pdn_connect -grid $grid -layers {M6 M8} -split_cuts {M7 0.128} -ongrid {M7}
-  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $macro_stack_rows
 }
 
 foreach {cell width pitch} $macro_straps {

@@ -129,9 +129,6 @@ set scan_ring_flop        SDFHx1_ASAP7_75t_L
 set scan_ring_roots       1
 # The clk and gate branches built from the pin down (0: from the leaves up)
 set scan_tree_spread      0
-# Repeaters on long edges of the spread tree: distance (um, 0 for none), cell
-set scan_repeat_distance  0
-set scan_repeat_buffer    BUFx16f_ASAP7_75t_SL
 set hold_margin        10
 
 # ----------------------------------------------------------------------------
@@ -156,14 +153,6 @@ set eco_flop_lvt_margin {}
 # The margin for a scan enable pin (empty: the flops' margin)
 set eco_enable_lvt_margin {}
 set eco_route_seconds  900
-# Further options of the routed repair's rounds (empty: none)
-set eco_repair_flags   {}
-# Stages whose repair may not touch the tree of scan_en from the pin to its
-# leaves, as the stage before them left it: global_route, eco (empty: none)
-set scan_tree_hold_stages {}
-# Routing layers of scan_en's tree above its leaves, as min-max (empty: the
-# signal layers)
-set scan_trunk_layers {}
 set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

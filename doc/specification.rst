@@ -1861,7 +1861,10 @@ input hold of the 1.2 GHz grade"). The bench gained stimulus for five of
 the six survivors, and the sixth is proved out of reach of any input
 (testbench description, section 7). M6 straps over the level 7 heap
 macros brought the drop to 1.71% on a layout of the old tree (run record
-"R16 Drop margin of the 1.2 GHz grade") but were not kept. The sign-off
+"R16 Drop margin of the 1.2 GHz grade") but were not kept: with them,
+the far scan enables of the heap missed by 2.9 to 65 ps at the router's
+ECO stage in six layouts of the present tree (run record "R19 Drop straps
+and the scan_en tree of the grade"). The sign-off
 of record (run record "S10 Sign-off of record of the 1.2 GHz grade, empty
 clone", commit 3dd7331) passed every check, with setup at +9.6 ps on
 ``scan_en``, hold at +9.5 ps, a drop of 1.898% on ``VDD`` and 29 of 30

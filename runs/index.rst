@@ -280,3 +280,12 @@ standard-cell area without taps and fill, in um2.
      - 55
      - 0
      - 22,360
+   * - `r19 <r19_g12_straps_and_scan_en.rst>`_
+     - c074767, M6 straps with five forms of the scan_en tree (best: trunk on M5 to M7)
+     - router's ECO stage
+     - -2.9
+     - -30.2
+     - +5.1
+     - 80
+     -
+     - 22,292

@@ -354,3 +354,8 @@ record's two layouts with single cuts by 3.7 ps, was not settled. With no
 room for a second full pass, the straps were taken out again (commit
 3dd7331), and the grade keeps the grid of S09, whose drop on ``VDD`` is
 at the limit of 1.9%. The option stays in the history at commit f53ecac.
+
+Run record "R19 Drop straps and the scan_en tree of the grade" settles
+the question: the same miss appears without the straps once the routing
+of the tree changes, and S10's margin on the far enables came from the
+repair on global routes.

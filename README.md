@@ -291,12 +291,15 @@ Open or noted:
   own (`tb/g12/`), applied to copies of the bench in its build folder; the
   bench files of `tb/` equal their locked copies, and the lock check
   passes. The grade's bench is byte for byte the one S10 ran.
-- The static drop on `VDD` is 1.898% against 1.9%. M6 straps over the
-  level 7 heap macros read 1.71% on another layout (R16), but the one
-  sign-off attempt that carried them read -5.4 ps at the router's ECO
-  stage on `scan_en`, and they were taken out again.
+- The static drop on `VDD` is 1.898% against 1.9%; the aim of 1.85% is
+  not met. M6 straps over the level 7 heap macros read 1.71% on another
+  layout (R16), but in six layouts with them (R19) the far scan enables
+  of the heap missed by 2.9 to 65 ps at the router's ECO stage. The cause
+  is the tree's long edges, which the repair before routing over-buffers
+  and only S10's draw of the repair on global routes rebuilt; it was not
+  the straps themselves (the same miss without them, R19 x5).
 - One mutant survivor of 30 is proved out of reach; control survivor 92
   has no stimulus yet.
 - Release 2.1 is not built; the views are built by `make g12-views`.
 - Layout results move by 10 to 40 ps between runs of nearly equal input
-  (R14, section 8; R16, section 7).
+  (R14, section 8; R16, section 7; R19).

@@ -289,3 +289,12 @@ standard-cell area without taps and fill, in um2.
      - 80
      -
      - 22,292
+   * - `s11 <s11_g12_signoff_lock.rst>`_
+     - 2d614c2, empty checkout beside the locked files, the grade's whole sign-off at four threads
+     - sign-off, PASS (lock included)
+     - +9.6
+     - 0
+     - +9.5
+     - 55
+     - 0
+     - 22,360

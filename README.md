@@ -281,7 +281,9 @@ R16, since taken out again, left their `2_pdn.def` unchanged.
 
 The 1.2 GHz grade `dispatcher_s64_g12` is signed off by S10 (commit
 3dd7331, empty clone, SIGNOFF PASS, nothing pending), and its figures in
-this README come from S10. The own checks passed on the same build:
+this README come from S10. S11 (commit 2d614c2, empty clone beside the
+locked files) repeated it with the lock check applied: SIGNOFF PASS, 28
+checks, the same final DEF. The own checks passed on the same build:
 floorplan, route, ports, cell list, scan shift, reset, equivalence and
 the pins and feed points of 2.0. The drop-in tests compare the grade with
 2.0 at the table and at the block's ports (specification, section 19.7).

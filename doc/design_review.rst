@@ -202,8 +202,10 @@ architecture and are kept in the same form. Bench runs are named by their
        came more than 5 cycles after its beat 1 in an otherwise idle
        block.
      - serious
-     - Framing is decided at the port flops, and only well-formed
-       descriptors enter the skid buffer.
+     - Framing is decided at the port flops. A stray beat 1 never enters
+       the skid buffer, and a replaced beat 0 still queued is overwritten
+       in place. A replaced beat 0 already written to the store delays the
+       beats behind it by one cycle, within the join bound.
      - ``test=framing``, the join bound assertion
    * - F-6
      - With a raw-pin reset synchronizer in each domain, the two sides act

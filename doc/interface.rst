@@ -274,10 +274,15 @@ dropped beat adds one to ``framing_errors``.
 
 ``sq_ready`` is low during reset and the sweep. It also falls when the
 block's skid buffer fills, which happens while no descriptor index is free
-(1,024 descriptors in the block) or while an arrival waits for a slot.
+(1,024 descriptors in the block), while an arrival waits for a slot, or for
+one cycle when a beat 0 is replaced after it has moved on to the store.
 Back-pressure from the record free list reaches ``sq_ready`` through the
-open-batch slots. A dropped beat never takes buffer space or a descriptor
-index.
+open-batch slots.
+
+A dropped beat never takes a descriptor index. A stray beat 1 is dropped at
+the port flops. A beat 0 that a later beat 0 replaces can delay the beats
+behind it by one cycle. At the full rate, each repeat of beat 0, beat 0,
+beat 1 then takes four cycles instead of three.
 
 4 Issue protocol
 ================
@@ -341,15 +346,19 @@ decision. A candidate ``e`` is eligible for a batch of ``n`` when
 ``outstanding[e] + n <= credit_limit[e]`` or when ``outstanding[e]`` is
 zero. Among the eligible candidates the block takes the first after the
 engine of the previous decision, in increasing engine number with
-wrap-around.
+wrap-around. After ``rst_n`` the engine of the previous decision counts as
+engine 7.
 
 ``outstanding[e]`` starts at 0 after reset. It rises by ``n`` at the
 decision and falls by one for each cycle with ``crd_return[e]`` high. A
 return is counted in the cycle it reaches the counter, one cycle after the
-port flop samples it, and returns are ignored until the sweep has ended. Every engine's input queue must hold at least eight
+port flop samples it, and returns are ignored until the sweep has ended. A
+return high on ``crd_return`` in cycle k is first seen by a decision in
+cycle k + 3. Every engine's input queue must hold at least eight
 descriptors, so that a batch always fits an empty queue, and at least as
-many as its credit limit (16 at reset). The masks, the default engine and the limits
-can be written at any time, and take effect from the next decision.
+many as its credit limit (16 at reset). The masks, the default engine and
+the limits can be written at any time, and take effect from the next
+decision.
 
 5 Ring protocol
 ===============
@@ -390,7 +399,8 @@ testbench allows 64 ``ring_clk`` cycles for a frame to return.
 ----------------
 
 The register map is given below. Every register is in the ``clk`` domain.
-Only the listed bits of a write are used.
+Only the listed bits of a write are used, except that ``credit_limit`` and
+``max_batch`` clamp the whole written word.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +430,7 @@ Only the listed bits of a write are used.
      - ``credit_limit[engine]``
      - 4:0
      - 16
-     - RW, 0 stores 1, above 16 stores 16
+     - RW, a written word of 0 stores 1, one above 16 stores 16
    * - 0x0120-0x0123
      - ``close_margin[class]`` (ticks)
      - 15:0
@@ -430,7 +440,7 @@ Only the listed bits of a write are used.
      - ``max_batch``
      - 3:0
      - 8
-     - RW, 0 stores 1, above 8 stores 8
+     - RW, a written word of 0 stores 1, one above 8 stores 8
    * - 0x0200
      - ``descriptors_accepted``
      - 31:0
@@ -477,14 +487,18 @@ Every other address in 0x0000 to 0xFFFF is unmapped. A lowered
 ``close_margin`` closes every OPEN batch of the class that is then within
 it, and the close arbiter drains them one every two cycles. The status
 counters count each event one cycle after it, so a read can miss an event
-of the cycle before.
+of the cycle before. Each close counts in one close counter, by the first
+reason that holds when its slot is marked CLOSING, in the order size,
+deadline, eviction. A join in that cycle does not change it.
 
-A write to ``now`` loads ``now`` and every class time with bits [23:0] in
-the cycle after the write reaches the register. It takes precedence over a
-tick in that cycle and clears the stop of every class time. Software writes ``now`` only while the
-block holds no descriptor. Otherwise the stamped deadlines are not moved,
-so held batches can close at once or stay open for up to 2^23 ticks, and
-the issue order across the load is undefined.
+``now`` counts from the release of ``rst_n``, through the sweep. A write to
+``now`` loads ``now`` and every class time with bits [23:0] in the cycle
+after the write reaches the register. It takes precedence over a tick in
+that cycle and clears the stop of every class time. The write does not
+restart the tick. Software writes ``now`` only while the block holds no
+descriptor. Otherwise the stamped deadlines are not moved, so held batches
+can close at once or stay open for up to 2^23 ticks, and the issue order
+across the load is undefined.
 
 6 Resets
 ========
@@ -512,10 +526,10 @@ while its logic is in reset or in the sweep.
      - Ignored
      - Unaffected
    * - ``ring_in_ready``
-     - Low
+     - Low, within the bound below
      - Low
    * - ``ring_out_valid``
-     - Low
+     - Low, within the bound below
      - Low
 
 After ``rst_n`` everything held is dropped: descriptors, batches, credit
@@ -526,6 +540,12 @@ flight are lost and get no response, and the configuration is kept. A
 write among those frames may or may not have taken effect, so software
 reads back or rewrites what it was loading. Either reset keeps both ring
 ports idle until both domains are out of reset and the sweep has ended.
+
+The ring ports learn of ``rst_n`` through the ``clk`` side's up flag and its
+synchronizer on ``ring_clk``. After ``rst_n`` falls, the ring ports stop
+within four ``clk`` cycles and four ``ring_clk`` cycles. Until then they can
+return frames answered before the reset, and a frame that they take is lost
+without a response.
 
 A transfer held across the end of a reset is taken in the first cycle that
 the port's ready rises. A held ingress beat with ``sq_last`` high is then
@@ -564,7 +584,9 @@ cycles, at every ``OPEN_SLOTS`` from 16 to 80. It holds for batches of
 one, for more key groups than slots, and for any bank pattern, with
 credits returned promptly. Each figure is measured as the cycles between
 the first and last descriptor of a steady window divided by the
-descriptors less one, and must be at most 2.0.
+descriptors less one, and must be at most 2.0. In a steady window a
+descriptor is offered every two cycles, and for the issue figure closed
+batches wait to leave throughout.
 
 8 Requests that meet
 ====================

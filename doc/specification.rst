@@ -340,9 +340,11 @@ beats are stored whole.
 Every ``sq_`` input goes straight into a port flop at the west edge.
 Framing is decided at the port flops, beat by beat in the order of the
 pins, with the rules of the interface specification, section 3. A dropped
-beat therefore never enters the skid buffer or takes a descriptor index,
-and a framing error cannot delay the descriptors behind it. Only
-well-formed descriptors enter the skid buffer.
+beat never takes a descriptor index. A stray beat 1 is dropped at the port
+flops. A beat 0 is known to be dropped only when the next beat arrives, so
+it can already have been written to the store in its phase. The beat 0
+that replaces it then waits for the next beat 0 phase, which can delay the
+beats behind it by one cycle, within the join bound.
 
 The skid buffer behind the port flops holds three beats. Two entries take
 the beats that can still arrive after ready falls, because ``sq_ready`` is
@@ -760,9 +762,10 @@ build at once.
 -----------------
 
 The close margin of a class is the time that a due batch needs to leave the
-block. It includes the late marking of a due batch, the drain of
-``OPEN_SLOTS`` closes queued at once, the way from grant to the last beat
-on the issue port, and one tick because the class time can advance by 2.
+block with at most one batch streaming ahead of it. It includes the late
+marking of a due batch, the drain of ``OPEN_SLOTS`` closes queued at once,
+the way from grant to the last beat on the issue port, and one tick because
+the class time can advance by 2.
 
 .. list-table::
    :header-rows: 1
@@ -800,8 +803,8 @@ on the issue port, and one tick because the class time can advance by 2.
      - 14 ticks
 
 The reset margin of 16 ticks (233 ns) covers every ``OPEN_SLOTS`` in the
-accepted range. The margin protects the close itself. A batch that waits
-behind higher classes or for credits can still leave after its deadline.
+accepted range. A batch behind other due batches of its class, behind
+higher classes or waiting for credits can leave after its deadline.
 
 7 Records, heads and heaps
 ==========================

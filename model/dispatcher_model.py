@@ -346,7 +346,7 @@ class Dispatcher:
         if REG_CREDIT_BASE <= address < REG_CREDIT_BASE + ENGINES:
             offset = address - REG_CREDIT_BASE
             if write_data is not None:
-                self.credit_limit[offset] = min(max(write_data & 0x1F, 1), 16)
+                self.credit_limit[offset] = min(max(write_data, 1), 16)
             return self.credit_limit[offset]
         if REG_MARGIN_BASE <= address < REG_MARGIN_BASE + CLASSES:
             offset = address - REG_MARGIN_BASE
@@ -355,7 +355,7 @@ class Dispatcher:
             return self.close_margin[offset]
         if address == REG_MAX_BATCH:
             if write_data is not None:
-                self.max_batch = min(max(write_data & 0xF, 1), 8)
+                self.max_batch = min(max(write_data, 1), 8)
             return self.max_batch
         if REG_STATUS_BASE <= address < REG_STATUS_BASE + len(STATUS_NAMES):
             name = STATUS_NAMES[address - REG_STATUS_BASE]

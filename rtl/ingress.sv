@@ -75,10 +75,10 @@ module ingress
   // Framing and stamp time at the port
   // ==========================================================================
 
-  // Framing is settled here, in pin order, so only whole descriptors enter
-  // the skid buffer. A stray beat 1 is dropped at once, and a beat 0 that
-  // replaces one still queued overwrites it in place. Neither then costs a
-  // bank phase further on, which keeps the join bound in every alignment.
+  // Framing is settled here, in pin order. A stray beat 1 is dropped at
+  // once, and a beat 0 that replaces one still queued overwrites it in
+  // place. One that replaces a beat 0 already moved on waits for the next
+  // beat 0 phase, one cycle that the join bound still covers.
   logic               port_expect;
   logic [CLASS_W-1:0] port_class;
   logic [TIME_W-1:0]  port_time;

@@ -183,6 +183,8 @@ def test_max_batch_writes_clamp():
     assert model.read_register(dm.REG_MAX_BATCH) == 1
     model.write_register(dm.REG_MAX_BATCH, 13)
     assert model.read_register(dm.REG_MAX_BATCH) == 8
+    model.write_register(dm.REG_MAX_BATCH, 0x10)
+    assert model.read_register(dm.REG_MAX_BATCH) == 8
 
 
 def test_deadline_close_within_margin():
@@ -539,6 +541,8 @@ def test_credit_limit_writes_clamp():
     model.write_register(dm.REG_CREDIT_BASE + 3, 0)
     assert model.read_register(dm.REG_CREDIT_BASE + 3) == 1
     model.write_register(dm.REG_CREDIT_BASE + 3, 20)
+    assert model.read_register(dm.REG_CREDIT_BASE + 3) == 16
+    model.write_register(dm.REG_CREDIT_BASE + 3, 0x21)
     assert model.read_register(dm.REG_CREDIT_BASE + 3) == 16
 
 
